@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases
+through it. A second set of cases was raised later against the plan and the requirements. Each fault
+that held is listed below with the fix that was made and the test or run that covers it. A serious
+finding whose test or run does not exist yet is marked open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Codewords back to back: the second loads at once and waits for the first's worst case, so it
+       leaves about 693 cycles after its last beat.
+     - serious
+     - The store takes four beats of the next codeword at any time and holds the fifth until the
+       codeword in the tiles has entered selection. The bound is stated with ``out_ready`` high.
+     - bench run ``workload`` (``FIGURE max_latency_cycles``, limit 400)
+   * - R2
+     - A tile converges after the group 1 write of a min-sum layer and keeps writing groups 2 to 4
+       during the halt window, leaving a non-zero syndrome.
+     - serious
+     - A tile stops its own posterior, decision and syndrome writes in the cycle its syndrome reads
+       zero.
+     - bench run ``minsum`` with ``tests/cases/ms_midlayer.hex``, chosen where the result would
+       differ without the stop
+   * - R3
+     - The AXI clock divider register on a scan chain makes ``axi_clk`` follow the shifted data.
+     - serious
+     - The divider register and the synchronizers are kept off the chains, and the tester toggles
+       ``axi_phase`` every shift cycle.
+     - open: the scan shift simulation through every chain is not built yet
+   * - R4
+     - A core reset in mid-codeword leaves the store out of step with the input framing for good.
+     - serious
+     - ``in_last`` marks the fifth beat, beats are counted from zero after reset, a fragment is
+       discarded, and the synchronized reset forces ``in_ready``, ``out_valid`` and the AXI ready
+       signals low.
+     - bench run ``resets``
+   * - R5
+     - A pin register on ``scan_en`` in the tiles puts their chains one cycle out of step with the
+       top's.
+     - serious
+     - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are exempt from the tile's pin-register rule.
+     - open: the scan shift simulation across top and tiles is not built yet
+   * - R6
+     - A separate tile halt register behind the pin register makes the halt take four cycles.
+     - serious
+     - The flag register is the tile's ``st_converged`` output register and the halt register is its
+       ``ctl_halt`` input register, which drives the clock-gate enables directly.
+     - assertions in ``kiosk_top`` and ``kiosk_tile``, checked in every bench run; the measurement of
+       halt latency for every tile is open
+   * - R7
+     - A tile chosen for min-sum twice in a row starts with the first codeword's check messages and
+       flip counts.
+     - serious
+     - The reseed clears the check state of all 64 checks, and the load clears the flip counts.
+     - bench run ``minsum`` with ``tests/cases/ms_repeat.hex``, chosen where stale state would change
+       the result
+   * - R8
+     - The layer limit for a two-cycle bit-flipping step was given as 13.
+     - minor
+     - Corrected to 15 (16 for a one-cycle step) in the cycle budget.
+     - specification, cycle budget
+   * - R9
+     - Group-aligned starts give the same schedule under different rotations.
+     - minor
+     - Schedules are compared as step sequences of original column blocks, and a group-aligned start
+       is used by one tile at most.
+     - ``tests/test_model.py``
+   * - R10
+     - A one-cycle core event is missed by the AXI clock, and an AXI strobe is seen on two core edges.
+     - minor
+     - Core events are held two core cycles, and AXI strobes are qualified by the core-side phase
+       register.
+     - bench run ``axi`` (counters and registers at both phases)
+   * - R11
+     - The top's utilization cannot be measured over the spines, which are routing channels.
+     - minor
+     - The top's utilization is measured over the west and north strips.
+     - ``flow/check_floorplan.py``
+   * - R12
+     - Sixteen tiles stay nearest 466,000 cells only while a tile is at most about 28,900 cells.
+     - minor
+     - No change. The counts compared are synthesized cells at both levels, and below 16 tiles the
+       array keeps its pitch.
+     - first synthesis, recorded in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the rule of dropping beats through the next ``in_last`` after every core reset, the first
+       whole codeword after a reset is taken and then dropped, and its requester waits for ever.
+     - serious
+     - After a reset the store counts beats from zero. ``in_last`` before the fifth beat discards
+       the fragment, so only the remainder of a cut codeword is lost.
+     - bench run ``resets`` (reset between codewords, just after a fifth beat and in mid-codeword,
+       each followed by a whole codeword that must be decoded)
+   * - S2
+     - An asynchronous reset assertion pulls ``in_ready`` and ``out_valid`` low inside the
+       neighbours' setup window, and reaches the synchronous resets of running logic untimed.
+     - serious
+     - Each synchronizer synchronizes assertion as well as release, and the synchronous resets and
+       the ready and valid gating are driven from its clocked output. The two added cycles are in the
+       minimum reset length.
+     - bench run ``resets`` (resets at the minimum length, alone and together); sign-off crossings
+       check on the layout (open until the first whole sign-off run)
+   * - S3
+     - A FRAMING_ERROR clear written during a core reset is acknowledged and lost.
+     - serious
+     - The clear is held pending in the AXI domain until the core is out of reset and has taken it,
+       and the write response is given only then.
+     - bench run ``resets``
