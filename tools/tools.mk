@@ -1,0 +1,43 @@
+# synthesis, layout, simulation and equivalence
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -no_splash -exit
+SIMULATE = poppy
+EQUIVALENCE = eqcheck
+
+# layout options of the tool's own
+# without -case_ports the repair leaves scan_en, which case analysis holds in every mode, with all its loads
+export REPAIR_DESIGN_ARGS := -case_ports
+
+# equivalence of a placed netlist with the rtl
+# The scan outputs are taken off both designs and scan_en is held low, so the chains are not compared.
+# eqcheck refuses paths through the build link and inputs in its own folder, so it runs in the real folder.
+# arguments: level, netlist, rtl files, black boxes, clock ports
+define equivalence
+	rm -rf $(BUILD)/$(1)/eqcheck
+	mkdir -p $(BUILD)/$(1)/eqcheck/in
+	gatesyn ref --top $(1) --lib $(firstword $(LIB_FILES)) $(addprefix --lib ,$(wordlist 2,99,$(LIB_FILES))) \
+	  $(addprefix --blackbox ,$(4)) --remove-port scan_out -o $(BUILD)/$(1)/eqcheck/in/reference.v \
+	  --findings $(BUILD)/$(1)/eqcheck/in/findings.txt $(3)
+	perl -0pe 's{^(module\s+\w+\s*\()(.*?)\);}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ");"}sme; \
+	  s{^(\s*)output(\s*\[[^\]]*\])?\s*scan_out;}{$$1wire$$2 scan_out;}m' $(2) > $(BUILD)/$(1)/eqcheck/in/netlist.v
+	cp -r $(BUILD)/$(1)/synth.stages $(BUILD)/$(1)/eqcheck/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(5),'$(clock)'))]" \
+	  $(if $(word 2,$(5)),"control_rule: off") \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1500" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(BUILD)/$(1)/eqcheck/job.yaml
+	cd $(realpath $(BUILD))/$(1)/eqcheck && $(EQUIVALENCE) --config job.yaml
+endef
