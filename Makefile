@@ -1,0 +1,145 @@
+THREADS ?= 4
+BUILD ?= build
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+
+# sources
+COMMON_RTL := rtl/common/kiosk_pkg.sv rtl/common/kiosk_code_pkg.sv rtl/common/kiosk_clock_gate.sv
+TILE_RTL ?= $(sort $(wildcard rtl/tile/*.sv))
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
+kiosk_tile_RTL = $(COMMON_RTL) $(TILE_RTL)
+kiosk_top_RTL = $(COMMON_RTL) $(TOP_RTL) $(TILE_RTL)
+kiosk_top_BLACKBOXES := kiosk_tile
+kiosk_tile_CLOCKS := clk
+
+# kit
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+export TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS := $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+corner_libs = $(foreach vt,RVT LVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_, \
+  SEQ_$(vt)_$(1)_nldm_220123.lib INVBUF_$(vt)_$(1)_nldm_220122.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz))
+export LIB_FILES := $(call corner_libs,SS)
+export CORNER := SS
+# the x1p and xp cells crowd the lower metal, DFFHQx4 has no scan twin, and scan flops come in by the swap stage
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+export THREADS
+
+# hardened tile as seen from the top
+TILE_VIEWS := $(BUILD)/kiosk_tile/kiosk_tile.lef $(BUILD)/kiosk_tile/kiosk_tile_SS.lib
+kiosk_top_MACRO_LEFS := $(BUILD)/kiosk_tile/kiosk_tile.lef
+kiosk_top_MACRO_LIBS := $(BUILD)/kiosk_tile/kiosk_tile_SS.lib
+
+# a stage reruns only when the hash of its inputs changes
+stamp = @mkdir -p $(@D) && python3 flow/stamp.py $@ $(filter-out FORCE,$^) $(1)
+level_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) SDC_FILE=constraints/$(1)/func.sdc \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)"
+layout = $(call level_env,$(1)) $(LAYOUT) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/$(2).log; false; }
+kit_text = --text="$(LIB_FILES) $(SC_LEFS) $(DONT_USE_CELLS)"
+FLOW_COMMON := flow/common.tcl flow/platform.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all tile top tile-views cells ci-tile equivalence-tile check-floorplan pictures clean-tile clean-top
+FORCE:
+
+all: tile top
+tile: $(BUILD)/kiosk_tile/timing.summary $(TILE_VIEWS)
+top: $(BUILD)/kiosk_top/timing.summary
+
+# one level: synthesis, floorplan, power grid, scan, global and detailed placement, timing
+define level_rules
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/pdn.odb
+$(1)-scan: $(BUILD)/$(1)/scan.odb
+$(1)-global-place: $(BUILD)/$(1)/global_place.odb
+$(1)-detail-place: $(BUILD)/$(1)/detail_place.odb
+$(1)-timing: $(BUILD)/$(1)/timing.summary
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-detail-place $(1)-timing
+
+$(BUILD)/$(1)/synth.hash: $$($(1)_RTL) constraints/$(1)/func.sdc tools/synth.tcl FORCE
+	$$(call stamp,$(kit_text) --text="$$($(1)_BLACKBOXES)")
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	$(call level_env,$(1)) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  $(SYNTHESIZE) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; false; }
+	cat $(BUILD)/$(1)/synth.summary
+
+$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v flow/floorplan.py flow/floorplan.tcl $(FLOW_COMMON) \
+    constraints/$(1)/func.sdc $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) FORCE
+	$$(call stamp,$(kit_text) --section flow/$(1).tcl:floorplan)
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
+	python3 flow/floorplan.py --level $(subst kiosk_,,$(1)) --settings flow/$(1).tcl --netlist $(BUILD)/$(1)/synth.v \
+	  $(addprefix --lef ,$(SC_LEFS) $($(1)_MACRO_LEFS)) --out $(BUILD)/$(1)/floorplan_plan.tcl
+	$(call layout,$(1),floorplan)
+
+$(BUILD)/$(1)/pdn.hash: $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl flow/$(1)_grid.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,--section "flow/$(1).tcl:power grid")
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash
+	$(call layout,$(1),pdn)
+
+$(BUILD)/$(1)/scan.hash: $(BUILD)/$(1)/pdn.odb flow/scan.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,--section flow/$(1).tcl:scan)
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.hash
+	$(call layout,$(1),scan)
+
+$(BUILD)/$(1)/global_place.hash: $(BUILD)/$(1)/scan.odb flow/global_place.tcl flow/stitch.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,--section flow/$(1).tcl:scan --section flow/$(1).tcl:placement --text="$(REPAIR_DESIGN_ARGS)")
+$(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash
+	$(call layout,$(1),global_place)
+
+$(BUILD)/$(1)/detail_place.hash: $(BUILD)/$(1)/global_place.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,--section flow/$(1).tcl:placement)
+$(BUILD)/$(1)/detail_place.odb: $(BUILD)/$(1)/detail_place.hash
+	$(call layout,$(1),detail_place)
+
+$(BUILD)/$(1)/timing.hash: $(BUILD)/$(1)/detail_place.odb flow/timing.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,--section flow/$(1).tcl:floorplan --section flow/$(1).tcl:placement)
+$(BUILD)/$(1)/timing.summary: $(BUILD)/$(1)/timing.hash
+	$(call layout,$(1),timing)
+	cat $$@
+
+$(BUILD)/$(1)/picture.png: $(BUILD)/$(1)/detail_place.odb flow/picture.tcl
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" PICTURE_DEF=$(BUILD)/$(1)/detail_place.def PICTURE_RESOLUTION=$(if $(findstring tile,$(1)),0.1,0.3) \
+	  PICTURE_FILE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+clean-$(subst kiosk_,,$(1)):
+	rm -rf $(BUILD)/$(1)
+endef
+$(foreach level,kiosk_tile kiosk_top,$(eval $(call level_rules,$(level))))
+
+# tile views for the top: abstract and timing at each corner, each in a session of its own
+$(BUILD)/kiosk_tile/views.sdc: constraints/kiosk_tile/func.sdc
+	sed '/set_driving_cell/d' $< > $@
+$(BUILD)/kiosk_tile/kiosk_tile.lef: $(BUILD)/kiosk_tile/detail_place.odb flow/views.tcl
+	VIEW=lef $(call layout,kiosk_tile,views)
+$(BUILD)/kiosk_tile/kiosk_tile_%.lib: $(BUILD)/kiosk_tile/detail_place.odb $(BUILD)/kiosk_tile/views.sdc flow/views.tcl
+	VIEW=lib CORNER=$* LIB_FILES="$(call corner_libs,$*)" $(call layout,kiosk_tile,views)
+tile-views: $(BUILD)/kiosk_tile/kiosk_tile.lef $(foreach corner,SS TT FF,$(BUILD)/kiosk_tile/kiosk_tile_$(corner).lib)
+
+# synthesized cells of both levels
+cells: $(BUILD)/kiosk_tile/synth.v $(BUILD)/kiosk_top/synth.v
+	@for level in kiosk_tile kiosk_top; do echo $$level; cat $(BUILD)/$$level/synth.summary; done
+
+# continuous integration: the tile through global placement, its constraints and supplies, and equivalence
+ci-tile: $(BUILD)/kiosk_tile/global_place.odb
+	CHECK_STAGE=global_place CHECK_MODE=func $(call layout,kiosk_tile,check_constraints)
+	CHECK_STAGE=global_place CHECK_MODE=shift $(call layout,kiosk_tile,check_constraints)
+	python3 flow/check_floorplan.py --level tile --settings flow/kiosk_tile.tcl --limits signoff/kiosk_tile.limits.toml \
+	  --netlist $(BUILD)/kiosk_tile/synth.v --def $(BUILD)/kiosk_tile/global_place.def
+equivalence-tile: $(BUILD)/kiosk_tile/global_place.odb
+	$(call equivalence,kiosk_tile,$(BUILD)/kiosk_tile/global_place.v,$(kiosk_tile_RTL),,$(kiosk_tile_CLOCKS))
+
+check-floorplan: $(BUILD)/kiosk_tile/detail_place.odb $(BUILD)/kiosk_top/detail_place.odb
+	python3 flow/check_floorplan.py --level tile --settings flow/kiosk_tile.tcl --limits signoff/kiosk_tile.limits.toml \
+	  --netlist $(BUILD)/kiosk_tile/synth.v --def $(BUILD)/kiosk_tile/detail_place.def
+	python3 flow/check_floorplan.py --level top --settings flow/kiosk_top.tcl --limits signoff/kiosk_top.limits.toml \
+	  --netlist $(BUILD)/kiosk_top/synth.v --def $(BUILD)/kiosk_top/detail_place.def \
+	  --lef $(BUILD)/kiosk_tile/kiosk_tile.lef
+
+pictures: $(BUILD)/kiosk_tile/picture.png $(BUILD)/kiosk_top/picture.png

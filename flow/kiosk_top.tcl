@@ -1,0 +1,46 @@
+# floorplan
+set CORE_UTILIZATION 58
+set CORE_MARGIN 2.16
+set BLOCK_MASTER kiosk_tile
+set BLOCK_COLUMNS 4
+set BLOCK_HALO 1.08
+set COLUMN_CHANNEL 4.32
+# the trunk from the control unit to both spines runs between the west strip and the first column
+set WEST_CHANNEL 8.64
+set ROW_CHANNEL 4.32
+set EDGE_CHANNEL 2.16
+set SPINE_WIRES_PER_UM 16
+set SPINE_EXCLUDED_PINS {clk scan_en scan_in scan_out tile_id}
+# the read-out is ORed along each spine, so one bus runs its length
+set SPINE_MERGED_PINS {rd_data}
+set WEST_STRIP_UNITS {u_llr_store.* u_axil_regs.* u_clock_div.* u_core_reset_sync.* u_axi_reset_sync.* tile_reset_q*}
+set CONTROL_UNITS {u_control.*}
+# only the output registers are fenced, so that the read-out OR stages can sit in the spines
+set NORTH_STRIP_UNITS {u_output.*DFF*}
+set PIN_LAYER_V M5
+set PIN_LAYER_H M4
+set PIN_SPAN 0.9
+set PINS_WEST {s_axil_* axi_rst_n axi_phase rst_n in_valid in_ready in_last in_tag in_data}
+set PIN_CENTER_WEST clk
+set PINS_NORTH {out_valid out_ready out_status out_tag out_data}
+set PINS_SOUTH {scan_en scan_in scan_out}
+set TAP_DISTANCE 25
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+
+# power grid
+set PDN_STRAP_M7 {0.544 0.448 10.8 2.0}
+set PDN_STRAP_M8 {1.6 1.6 21.6 4.0}
+set PDN_STRAP_M9 {1.6 1.6 21.6 4.0}
+
+# scan
+set SCAN_ASYNC_PORTS {rst_n axi_rst_n}
+set SCAN_GROUPS {{core_clk {0 1 2 3 4 5 6 7}} {axi_clk {8 9}}}
+set SCAN_BLOCK_CLOCK core_clk
+set SCAN_PLAIN_FLOPS 5
+
+# placement
+set PLACE_DENSITY 0.60
+set PLACED_UTILIZATION_LIMIT 70
+set SETUP_SLACK_MARGIN 0
+set ROUTING_LAYER_ADJUSTMENT 0.25
