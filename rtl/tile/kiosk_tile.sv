@@ -311,9 +311,10 @@ module kiosk_tile
   end
 
   // no decoding state may change at the edge after the halt register is seen high
+  // the reset overrides the halt, so a cycle with the reset register high starts no check
   property halt_freezes_decoding;
     @(posedge clk) disable iff (rst_q)
-    halt_q |=> $stable({
+    halt_q && !rst_q |=> $stable({
       decision,
       magnitude,
       flip_count,
