@@ -31,9 +31,10 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF
 export THREADS
 
 # hardened tile as seen from the top
-TILE_VIEWS := $(BUILD)/kiosk_tile/kiosk_tile.lef $(BUILD)/kiosk_tile/kiosk_tile_SS.lib
 kiosk_top_MACRO_LEFS := $(BUILD)/kiosk_tile/kiosk_tile.lef
 kiosk_top_MACRO_LIBS := $(BUILD)/kiosk_tile/kiosk_tile_SS.lib
+kiosk_top_FAST_MACRO_LIBS := $(BUILD)/kiosk_tile/kiosk_tile_FF.lib
+kiosk_top_MACRO_GDS := $(BUILD)/kiosk_tile/final.gds
 
 # a stage reruns only when the hash of its inputs changes
 stamp = @mkdir -p $(@D) && python3 flow/stamp.py $@ $(filter-out FORCE,$^) $(1)
@@ -41,6 +42,8 @@ level_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) SDC_FILE=constraints/$(1)/func.sdc 
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)"
 layout = $(call level_env,$(1)) $(LAYOUT) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/$(2).log; false; }
+# slow and fast together, from the clock tree on
+both_corners = FAST_LIB_FILES="$(call corner_libs,FF)" FAST_MACRO_LIBS="$($(1)_FAST_MACRO_LIBS)"
 kit_text = --text="$(LIB_FILES) $(SC_LEFS) $(DONT_USE_CELLS)"
 FLOW_COMMON := flow/common.tcl flow/platform.tcl
 
@@ -49,8 +52,8 @@ FLOW_COMMON := flow/common.tcl flow/platform.tcl
 FORCE:
 
 all: tile top
-tile: $(BUILD)/kiosk_tile/timing.summary $(TILE_VIEWS)
-top: $(BUILD)/kiosk_top/timing.summary
+tile: $(BUILD)/kiosk_tile/timing.summary $(BUILD)/kiosk_tile/final.gds tile-views
+top: $(BUILD)/kiosk_top/timing.summary $(BUILD)/kiosk_top/final.gds
 
 # one level: synthesis, floorplan, power grid, scan, global and detailed placement, timing
 define level_rules
@@ -61,7 +64,13 @@ $(1)-scan: $(BUILD)/$(1)/scan.odb
 $(1)-global-place: $(BUILD)/$(1)/global_place.odb
 $(1)-detail-place: $(BUILD)/$(1)/detail_place.odb
 $(1)-timing: $(BUILD)/$(1)/timing.summary
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-global-route: $(BUILD)/$(1)/global_route.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-detail-place $(1)-timing
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds
 
 $(BUILD)/$(1)/synth.hash: $$($(1)_RTL) constraints/$(1)/func.sdc tools/synth.tcl FORCE
 	$$(call stamp,$(kit_text) --text="$$($(1)_BLACKBOXES)")
@@ -104,8 +113,42 @@ $(BUILD)/$(1)/timing.summary: $(BUILD)/$(1)/timing.hash
 	$(call layout,$(1),timing)
 	cat $$@
 
-$(BUILD)/$(1)/picture.png: $(BUILD)/$(1)/detail_place.odb flow/picture.tcl
-	MACRO_LEFS="$$($(1)_MACRO_LEFS)" PICTURE_DEF=$(BUILD)/$(1)/detail_place.def PICTURE_RESOLUTION=$(if $(findstring tile,$(1)),0.1,0.3) \
+# clock tree, repair at both corners, global and detailed routing, fill
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/detail_place.odb flow/cts.tcl $(FLOW_COMMON) $$($(1)_FAST_MACRO_LIBS) FORCE
+	$$(call stamp,--section "flow/$(1).tcl:clock tree" --text="$(call corner_libs,FF) $(REPAIR_DESIGN_ARGS)")
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
+	$(call both_corners,$(1)) $(call layout,$(1),cts)
+	cat $(BUILD)/$(1)/cts.summary
+
+$(BUILD)/$(1)/global_route.hash: $(BUILD)/$(1)/cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:placement --section flow/$(1).tcl:routing)
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash
+	$(call both_corners,$(1)) $(call layout,$(1),global_route)
+	cat $(BUILD)/$(1)/global_route.summary
+
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:routing)
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
+	$(call both_corners,$(1)) $(call layout,$(1),detail_route)
+	cat $(BUILD)/$(1)/route.summary
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/route.odb flow/final.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:routing)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
+	$(call both_corners,$(1)) $(call layout,$(1),final)
+	cat $(BUILD)/$(1)/final.summary
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+
+# the cells' and blocks' layouts merged under the routed design
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $$($(1)_MACRO_LEFS) $$($(1)_MACRO_GDS)
+	klayout -zz -r flow/gds_merge.py -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd def_file=$(BUILD)/$(1)/final.def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS))" -rd top=$(1) -rd out=$$@ \
+	  -rd cells="$(abspath $($(1)_MACRO_GDS)) $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; rm -f $$@; false; }
+	tail -1 $(BUILD)/$(1)/gds.log
+
+$(BUILD)/$(1)/picture.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_RESOLUTION=$(if $(findstring tile,$(1)),0.1,0.3) \
 	  PICTURE_FILE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
 clean-$(subst kiosk_,,$(1)):
@@ -116,10 +159,11 @@ $(foreach level,kiosk_tile kiosk_top,$(eval $(call level_rules,$(level))))
 # tile views for the top: abstract and timing at each corner, each in a session of its own
 $(BUILD)/kiosk_tile/views.sdc: constraints/kiosk_tile/func.sdc
 	sed '/set_driving_cell/d' $< > $@
-$(BUILD)/kiosk_tile/kiosk_tile.lef: $(BUILD)/kiosk_tile/detail_place.odb flow/views.tcl
+$(BUILD)/kiosk_tile/kiosk_tile.lef: $(BUILD)/kiosk_tile/final.odb flow/views.tcl
 	VIEW=lef $(call layout,kiosk_tile,views)
-$(BUILD)/kiosk_tile/kiosk_tile_%.lib: $(BUILD)/kiosk_tile/detail_place.odb $(BUILD)/kiosk_tile/views.sdc flow/views.tcl
-	VIEW=lib CORNER=$* LIB_FILES="$(call corner_libs,$*)" $(call layout,kiosk_tile,views)
+$(BUILD)/kiosk_tile/kiosk_tile_%.lib: $(BUILD)/kiosk_tile/final.odb $(BUILD)/kiosk_tile/views.sdc flow/views.tcl
+	VIEW=lib CORNER=$* LIB_FILES="$(call corner_libs,$*)" $(call level_env,kiosk_tile) $(LAYOUT) flow/views.tcl \
+	  > $(BUILD)/kiosk_tile/views_$*.log 2>&1 || { tail -20 $(BUILD)/kiosk_tile/views_$*.log; false; }
 tile-views: $(BUILD)/kiosk_tile/kiosk_tile.lef $(foreach corner,SS TT FF,$(BUILD)/kiosk_tile/kiosk_tile_$(corner).lib)
 
 # synthesized cells of both levels
@@ -143,3 +187,4 @@ check-floorplan: $(BUILD)/kiosk_tile/detail_place.odb $(BUILD)/kiosk_top/detail_
 	  --lef $(BUILD)/kiosk_tile/kiosk_tile.lef
 
 pictures: $(BUILD)/kiosk_tile/picture.png $(BUILD)/kiosk_top/picture.png
+include check.mk

@@ -1,0 +1,20 @@
+# continuous integration: model, bench, tile flow through global placement, early sign-off
+CHECK_OUT := $(BUILD)/check
+
+.PHONY: check check-model check-bench check-flow check-early
+check: check-model check-bench check-flow check-early
+
+check-model:
+	python3 -m pytest -q tests
+	python3 model/gen_tables.py --check
+
+# the tile is tested where it stands, through the top's bench
+check-bench:
+	signoff run signoff/kiosk_top.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/kiosk_top
+	signoff run signoff/kiosk_tile.toml --only lock,design,bench --out $(CHECK_OUT)/kiosk_tile
+
+check-flow: ci-tile equivalence-tile
+
+check-early: $(BUILD)/kiosk_tile/global_place.odb $(BUILD)/kiosk_top/synth.v
+	signoff run signoff/kiosk_tile.toml --early $(BUILD)/kiosk_tile/global_place.def --out $(CHECK_OUT)/kiosk_tile.early
+	signoff run signoff/kiosk_top.toml --early $(BUILD)/kiosk_top/synth.v --out $(CHECK_OUT)/kiosk_top.early
