@@ -41,3 +41,10 @@ define equivalence
 	  "log_file: eqcheck.log" > $(BUILD)/$(1)/eqcheck/job.yaml
 	cd $(realpath $(BUILD))/$(1)/eqcheck && $(EQUIVALENCE) --config job.yaml
 endef
+
+# four-state simulation of one bench run from the project root; the run passes on exit 0 with BENCH PASS last
+# arguments: source list, plusargs, seed, log
+define four_state
+	$(SIMULATE) sim -f $(1) --top kiosk_tb --seed $(3) --threads 1 $(2) +period_ns=1 > $(4) 2>&1 || { tail -20 $(4); false; }
+	tail -1 $(4) | grep -qx 'BENCH PASS' || { tail -20 $(4); false; }
+endef
