@@ -49,6 +49,7 @@
       "+test=bf",
       "+test=ms",
       "+test=fail",
+      "+test=tiles",
       "+test=config",
       "+test=axi",
       "+test=framing",

@@ -48,6 +48,7 @@
       "+test=bf",
       "+test=ms",
       "+test=fail",
+      "+test=tiles",
       "+test=config",
       "+test=axi",
       "+test=framing",

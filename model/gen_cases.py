@@ -28,7 +28,8 @@ POOLS = {
 RECORD_BITS = 1568
 DIGITS = RECORD_BITS // 4
 
-FILES = ("random", "bf", "ms", "ms_midlayer", "ms_repeat", "fail", "zero", "ties", "window", "worst", "config")
+FILES = ("random", "bf", "ms", "ms_midlayer", "ms_repeat", "fail", "zero", "ties", "window", "worst", "config",
+         "tiles", "faults")
 
 
 # channel draws, one generator per candidate so that the pool order does not matter
@@ -150,6 +151,199 @@ def describe(entry):
     else:
         text = "no min-sum"
     return f"{text}, status {entry['status']:02x}, eligible {entry['eligible']}"
+
+
+# one tile with a fault, to show that a case exposes it
+
+# flip count seen at the reseed, from the saturated count and the bit-flipping iterations; None
+# where the saturated count does not tell
+COUNT_RULES = {
+    "never": lambda count, iterations: 0,
+    "from_one": lambda count, iterations: min(count + 1, 3),
+    "odd_only": lambda count, iterations: 2 * (count % 2),
+    "every_step": lambda count, iterations: iterations % 4,
+    "high_inverted": lambda count, iterations: None if count else 2 * (iterations % 2 == 0),
+}
+
+
+def group_merge_sort(values, pair_first=False, forget_second=False):
+    # Minima as the tile finds them, a group of three edges at a time. pair_first takes each
+    # group's first two edges in order without comparing them; forget_second drops the second
+    # minimum of the earlier groups whenever a group brings no new minimum.
+    low, second, position = 15, 15, 0
+    for g in range(code.GROUPS):
+        v0, v1, v2 = (int(x) for x in values[3 * g:3 * g + 3])
+        if v1 < v0 and not pair_first:
+            pair_low, pair_high, pair_position = v1, v0, 1
+        else:
+            pair_low, pair_high, pair_position = v0, v1, 0
+        if v2 < pair_low:
+            group_low, group_second, group_position = v2, pair_low, 2
+        else:
+            group_low, group_second, group_position = pair_low, min(v2, pair_high), pair_position
+        if group_low < low:
+            low, second, position = group_low, min(low, group_second), 3 * g + group_position
+        else:
+            second = min(15 if forget_second else second, group_low)
+    return low, second, position
+
+
+class TileFault(model.Decoder):
+    """The real decoder with one fault in the min-sum phase of one tile.
+
+    count: the flip counter of one bit follows a wrong rule; old_sign: the old messages of one
+    check on one diagonal have the wrong sign; edge_select: groups below a given one read that
+    group's edge sign for one check and diagonal; position: one check reports a minimum on
+    diagonal 2 as diagonal 0; sort: one check sorts each group without comparing its first two
+    edges; second: one check forgets the second minimum of earlier groups; buffer: one edge of one
+    check has magnitude bits forced high in the posterior update."""
+
+    def __init__(self, tile, kind, rule=None, bit=0, check=0, diagonal=0, group=0, edge=0, mask=0):
+        super().__init__()
+        self.tile = tile
+        self.kind = kind
+        self.rule = rule
+        self.bit = bit
+        self.check = check
+        self.diagonal = diagonal
+        self.group = group
+        self.edge = edge
+        self.mask = mask
+        self.counted = None
+        self.iterations = 0
+
+    def describe(self):
+        if self.kind == "count":
+            return f"tile {self.tile} flip counter of block {self.bit // 16} bit {self.bit % 16}: {self.rule}"
+        if self.kind in ("old_sign", "edge_select"):
+            return f"tile {self.tile} check {self.check} diagonal {self.diagonal}: {self.kind}"
+        if self.kind == "buffer":
+            return f"tile {self.tile} check {self.check} edge {self.edge}: magnitude or {self.mask}"
+        return f"tile {self.tile} check {self.check}: {self.kind}"
+
+    def run(self, sign, magnitude, bf_iterations, ms_iterations):
+        self.iterations = bf_iterations
+        return super().run(sign, magnitude, bf_iterations, ms_iterations)
+
+    def _min_sum(self, result, chosen, decision, flips, syndrome, channel_magnitude, ms_iterations):
+        if self.kind == "count":
+            flips = flips.copy()
+            count = COUNT_RULES[self.rule](int(flips[self.tile, self.bit]), self.iterations)
+            self.counted = (int(flips[self.tile, self.bit]), count)
+            if count is not None:
+                flips[self.tile, self.bit] = count
+        tiles = np.array(chosen)
+        faulty = list(chosen).index(self.tile) if self.tile in chosen else None
+        i = self.check
+
+        # reseed
+        post_sign = decision[tiles].astype(np.uint8)
+        post_magnitude = np.where(flips[tiles] >= 2, 1, channel_magnitude[tiles]).astype(np.int64)
+        for array in (self.min1, self.min2, self.pos, self.sign_product, self.edge_sign):
+            array[tiles] = 0
+        tile_decision = decision[tiles]
+        tile_syndrome = syndrome[tiles]
+        stopped = np.zeros(len(tiles), dtype=bool)
+        halt_edge = None
+        rows = np.arange(len(tiles))[:, None, None]
+
+        for layer in range(4 * ms_iterations):
+            if halt_edge is not None and model.MS_LAYER_CYCLES * layer + model.MS_WRITE_DELAY > halt_edge + self.window:
+                break
+            r = layer % 4
+            checks = slice(16 * r, 16 * r + 16)
+            bits = model.EDGE_BITS[r]
+
+            # read pass
+            old_sign, old_magnitude = model._message(self.sign_product[tiles, checks], self.edge_sign[tiles, checks],
+                                                     self.min1[tiles, checks], self.min2[tiles, checks],
+                                                     self.pos[tiles, checks])
+            if faulty is not None and self.kind == "old_sign":
+                old_sign[faulty, i, self.diagonal::3] ^= 1
+            if faulty is not None and self.kind == "edge_select":
+                product = self.sign_product[tiles[faulty], 16 * r + i]
+                stuck = self.edge_sign[tiles[faulty], 16 * r + i, 3 * self.group + self.diagonal]
+                for g in range(self.group):
+                    old_sign[faulty, i, 3 * g + self.diagonal] = product ^ stuck
+            p_sign = post_sign[rows, bits]
+            p_magnitude = post_magnitude[rows, bits]
+            q_sign, q_magnitude = model._combine(p_sign, model._value(p_sign, p_magnitude)
+                                                 - model._value(old_sign, old_magnitude))
+            min1 = q_magnitude.min(axis=2)
+            pos = q_magnitude.argmin(axis=2)
+            masked = q_magnitude.copy()
+            np.put_along_axis(masked, pos[..., None], model.MAGNITUDE_LIMIT + 1, axis=2)
+            min2 = masked.min(axis=2)
+            if faulty is not None and self.kind in ("sort", "second"):
+                min1[faulty, i], min2[faulty, i], pos[faulty, i] = group_merge_sort(
+                    q_magnitude[faulty, i], pair_first=self.kind == "sort", forget_second=self.kind == "second")
+            if faulty is not None and self.kind == "position" and pos[faulty, i] % 3 == 2:
+                pos[faulty, i] -= 2
+            sign_product = (np.bitwise_xor.reduce(q_sign, axis=2)).astype(np.uint8)
+            self.min1[tiles, checks] = min1
+            self.min2[tiles, checks] = min2
+            self.pos[tiles, checks] = pos
+            self.sign_product[tiles, checks] = sign_product
+            self.edge_sign[tiles, checks] = q_sign
+            new_sign, new_magnitude = model._message(sign_product, q_sign, min1, min2, pos)
+            if faulty is not None and self.kind == "buffer":
+                q_magnitude = q_magnitude.copy()
+                q_magnitude[faulty, i, self.edge] |= self.mask
+            w_sign, w_magnitude = model._combine(q_sign, model._value(q_sign, q_magnitude)
+                                                 + model._value(new_sign, new_magnitude))
+
+            # write pass, one group a cycle
+            for g in range(code.GROUPS):
+                cycle = model.MS_LAYER_CYCLES * layer + model.MS_WRITE_DELAY + g
+                if halt_edge is not None and cycle > halt_edge + self.window:
+                    break
+                edges = slice(3 * g, 3 * g + 3)
+                group_bits = bits[:, edges].reshape(-1)
+                active = ~stopped[:, None]
+                new_sign = w_sign[:, :, edges].reshape(len(tiles), -1)
+                new_magnitude = w_magnitude[:, :, edges].reshape(len(tiles), -1)
+                old_decision = tile_decision[:, group_bits]
+                changed = (new_sign != old_decision) & active
+                post_sign[:, group_bits] = np.where(active, new_sign, post_sign[:, group_bits])
+                post_magnitude[:, group_bits] = np.where(active, new_magnitude, post_magnitude[:, group_bits])
+                tile_decision[:, group_bits] = np.where(active, new_sign, old_decision)
+                if changed.any():
+                    flipped = np.zeros((len(tiles), code.CODE_BITS), dtype=np.float32)
+                    flipped[:, group_bits] = changed
+                    tile_syndrome ^= (flipped @ model.H_FLOAT.T).astype(np.int64) & 1
+                for index in range(len(tiles)):
+                    t = int(tiles[index])
+                    if not tile_syndrome[index].any():
+                        if t not in result.ms_converged_cycle:
+                            result.ms_converged_cycle[t] = cycle
+                            result.ms_converged_at[t] = (layer, g)
+                            if halt_edge is None:
+                                halt_edge = cycle
+                                result.ms_first_cycle = cycle
+                        stopped[index] = True
+
+        decision[tiles] = tile_decision
+        syndrome[tiles] = tile_syndrome
+
+
+# Cases found by simulating each fault over the pools: pool, index, change to the channel LLR of
+# the counted bit (sign inverted, new magnitude) or None, bf field, ms field, fault.
+FAULT_CASES = [
+    ("main", 606, None, 2, 4, TileFault(15, "count", rule="high_inverted", bit=16 * 19 + 7)),
+    ("minsum", 885, (True, 3), 1, 2, TileFault(15, "count", rule="from_one", bit=16 * 5 + 12)),
+    ("main", 1496, (True, 0), 2, 4, TileFault(6, "count", rule="odd_only", bit=16 * 8 + 5)),
+    ("main", 919, (True, 2), 3, 3, TileFault(9, "count", rule="every_step", bit=16 * 8 + 12)),
+    ("minsum", 153, (False, 0), 4, 3, TileFault(3, "count", rule="never", bit=16 * 14 + 1)),
+    ("main", 496, (False, 0), 2, 2, TileFault(5, "count", rule="never", bit=16 * 4 + 15)),
+    ("main", 84, (True, 2), 8, 4, TileFault(15, "count", rule="never", bit=16 * 14 + 0)),
+    ("main", 85, None, 1, 4, TileFault(3, "old_sign", check=7, diagonal=1)),
+    ("minsum", 1161, None, 3, 2, TileFault(3, "old_sign", check=7, diagonal=1)),
+    ("minsum", 78, None, 1, 3, TileFault(11, "position", check=9)),
+    ("minsum", 199, None, 1, 1, TileFault(6, "buffer", check=7, edge=6, mask=4)),
+    ("minsum", 915, None, 1, 3, TileFault(6, "sort", check=13)),
+    ("minsum", 938, None, 1, 3, TileFault(10, "edge_select", check=12, diagonal=2, group=3)),
+    ("minsum", 1340, None, 1, 2, TileFault(14, "second", check=0)),
+]
 
 
 def main():
@@ -409,6 +603,59 @@ def main():
         previous = entry
     report["ms_repeat"] = (len(records), tries, counts)
     files["ms_repeat"] = (records, notes)
+
+    # each tile alone decides the output, with the iterations cut to the one it converges in, so
+    # that a tile slowed by a fault fails
+    def bf_slack(e):
+        return 4 - (e["bf_first"] - 1) % 5
+
+    def ms_slack(e):
+        layer, group = min(e["ms_at"].values())
+        return (3 - layer % 4, 4 - group)
+
+    records = []
+    notes = []
+    for t in range(code.TILES):
+        for phase, limit, slack in (("bf", 1, bf_slack), ("ms", 3, ms_slack)):
+            alone = sorted((e for e in everything if e["success"] and e["phase"] == phase and e["eligible"] == [t]),
+                           key=slack)
+            taken = 0
+            for entry in alone:
+                if taken == limit:
+                    break
+                bf_field, ms_field = POOLS[entry["kind"]][:2]
+                if phase == "bf":
+                    bf_field = (entry["bf_first"] + 4) // 5
+                else:
+                    ms_field = min(entry["ms_at"].values())[0] // 4 + 1
+                _, sign, magnitude, _ = channel(entry["kind"], entry["index"])
+                value, result = record((12 << 8) | len(records), bf_field, ms_field, sign, magnitude)
+                if not result.success or result.winner != t:
+                    continue
+                records.append(value)
+                notes.append(f"tile {t} alone, {describe(entry)}, fields bf {bf_field} ms {ms_field}")
+                taken += 1
+    report["tiles"] = len(records)
+    files["tiles"] = (records, notes)
+
+    # faults of one tile that only these cases show
+    records = []
+    notes = []
+    for kind, index, changed, bf_field, ms_field, fault in FAULT_CASES:
+        _, sign, magnitude, _ = channel(kind, index)
+        if changed is not None:
+            bit = model.PERMUTATION[fault.tile][fault.bit]
+            sign = sign.copy()
+            magnitude = magnitude.copy()
+            sign[bit] ^= int(changed[0])
+            magnitude[bit] = changed[1]
+        value, result = record((13 << 8) | len(records), bf_field, ms_field, sign, magnitude)
+        wrong = fault.decode_llr(sign, magnitude, bf_field, ms_field)
+        assert outcome(wrong) != outcome(result), fault.describe()
+        records.append(value)
+        notes.append(f"fields bf {bf_field} ms {ms_field}, status {result.status:02x}, "
+                     f"{fault.describe()} gives {wrong.status:02x}")
+    files["faults"] = (records, notes)
 
     for number, name in enumerate(FILES, start=1):
         records, notes = files[name]

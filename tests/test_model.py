@@ -7,6 +7,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
+import gen_cases  # noqa: E402
 import kiosk_code as code  # noqa: E402
 import kiosk_model as model  # noqa: E402
 from kiosk_tables import SHIFTS, TILES  # noqa: E402
@@ -378,7 +379,7 @@ def read_cases(path):
 def test_case_files_present():
     names = {p.stem for p in CASE_FILES}
     assert names >= {"random", "bf", "ms", "ms_midlayer", "ms_repeat", "fail", "zero", "ties", "window",
-                     "worst", "config"}
+                     "worst", "config", "tiles", "faults"}
 
 
 @pytest.mark.parametrize("path", CASE_FILES, ids=lambda p: p.stem)
@@ -405,3 +406,49 @@ def test_model_reproduces_cases_in_sequence(path):
     for case in read_cases(path):
         result = decoder.decode(case["beats"], case["bf"], case["ms"])
         assert (result.data, result.status) == (case["data"], case["status"])
+
+
+# cases that single out one tile
+
+def test_every_tile_alone_in_both_phases():
+    found = set()
+    for case in read_cases(ROOT / "tests" / "cases" / "tiles.hex"):
+        result = model.Decoder().decode(case["beats"], case["bf"], case["ms"])
+        assert result.eligible == [result.winner]
+        found.add((result.phase, result.winner))
+        # one iteration fewer loses the codeword
+        if result.phase == "bf" and case["bf"] > 1:
+            assert model.Decoder().decode(case["beats"], case["bf"] - 1, case["ms"]).phase != "bf"
+    assert found == {(phase, t) for phase in ("bf", "ms") for t in range(16)}
+
+
+def test_tile_fault_without_fault_is_the_model():
+    for sign, magnitude in noisy_cases(8, 3.5, 15):
+        for bf, ms in ((8, 4), (1, 4), (3, 2)):
+            real = model.Decoder().decode_llr(sign, magnitude, bf, ms)
+            same = gen_cases.TileFault(0, "none").decode_llr(sign, magnitude, bf, ms)
+            assert (real.status, real.data) == (same.status, same.data)
+
+
+def test_group_merge_sort_finds_the_minima():
+    rng = np.random.default_rng(16)
+    wrong = 0
+    for _ in range(500):
+        values = rng.integers(0, 16, 15)
+        position = int(np.argmin(values))
+        second = int(np.min(np.delete(values, position)))
+        assert gen_cases.group_merge_sort(values) == (values.min(), second, position)
+        wrong += gen_cases.group_merge_sort(values, pair_first=True) != (values.min(), second, position)
+    assert wrong > 0
+
+
+def test_fault_cases_show_their_fault():
+    cases = read_cases(ROOT / "tests" / "cases" / "faults.hex")
+    assert len(cases) == len(gen_cases.FAULT_CASES)
+    for case, (_, _, _, bf, ms, fault) in zip(cases, gen_cases.FAULT_CASES):
+        assert (case["bf"], case["ms"]) == (bf, ms)
+        sign, magnitude = model.unpack_beats(case["beats"])
+        wrong = type(fault)(fault.tile, fault.kind, rule=fault.rule, bit=fault.bit, check=fault.check,
+                            diagonal=fault.diagonal, group=fault.group, edge=fault.edge, mask=fault.mask)
+        result = wrong.decode_llr(sign, magnitude, bf, ms)
+        assert (result.status, result.data) != (case["status"], case["data"])
