@@ -10,7 +10,7 @@ check-model:
 
 # the tile is tested where it stands, through the top's bench
 check-bench:
-	signoff run signoff/kiosk_top.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/kiosk_top
+	signoff run signoff/kiosk_top.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/kiosk_top
 	signoff run signoff/kiosk_tile.toml --only lock,design,bench --out $(CHECK_OUT)/kiosk_tile
 
 check-flow: ci-tile equivalence-tile

@@ -31,7 +31,7 @@ First review
      - serious
      - A tile stops its own posterior, decision and syndrome writes in the cycle its syndrome reads
        zero.
-     - bench run ``minsum`` with ``tests/cases/ms_midlayer.hex``, chosen where the result would
+     - bench run ``ms`` with ``tests/cases/ms_midlayer.hex``, chosen where the result would
        differ without the stop
    * - R3
      - The AXI clock divider register on a scan chain makes ``axi_clk`` follow the shifted data.
@@ -64,7 +64,7 @@ First review
        flip counts.
      - serious
      - The reseed clears the check state of all 64 checks, and the load clears the flip counts.
-     - bench run ``minsum`` with ``tests/cases/ms_repeat.hex``, chosen where stale state would change
+     - bench run ``ms`` with ``tests/cases/ms_repeat.hex``, chosen where stale state would change
        the result
    * - R8
      - The layer limit for a two-cycle bit-flipping step was given as 13.
