@@ -49,6 +49,7 @@ FLOW_COMMON := flow/common.tcl flow/platform.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all tile top tile-views cells ci-tile equivalence-tile check-floorplan pictures clean-tile clean-top
+.PHONY: signoff clock-insertion flat-timing vt-mix
 FORCE:
 
 all: tile top
@@ -134,10 +135,9 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/route.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:routing)
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.hash
 	$(call both_corners,$(1)) $(call layout,$(1),final)
 	cat $(BUILD)/$(1)/final.summary
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 
 # the cells' and blocks' layouts merged under the routed design
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $$($(1)_MACRO_LEFS) $$($(1)_MACRO_GDS)
@@ -187,4 +187,33 @@ check-floorplan: $(BUILD)/kiosk_tile/detail_place.odb $(BUILD)/kiosk_top/detail_
 	  --lef $(BUILD)/kiosk_tile/kiosk_tile.lef
 
 pictures: $(BUILD)/kiosk_tile/picture.png $(BUILD)/kiosk_top/picture.png
+
+# checks across the hierarchy, on both levels' final netlists and parasitics
+FLAT_INPUTS := $(foreach level,kiosk_tile kiosk_top,$(BUILD)/$(level)/final.odb) signoff/flat_design.tcl
+clock-insertion: $(FLAT_INPUTS) signoff/clock_insertion.py
+	python3 signoff/clock_insertion.py --timer "$(LAYOUT)" --libs "$(call corner_libs,SS)" \
+	  --out $(BUILD)/checks/clock_insertion.tsv
+flat-timing: $(FLAT_INPUTS) signoff/flat_timing.tcl
+	@mkdir -p $(BUILD)/checks
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIB_FILES="$$(case $$corner in SS) echo "$(call corner_libs,SS)";; \
+	  FF) echo "$(call corner_libs,FF)";; esac)" FLAT_REPORT=$(BUILD)/checks/flat_$${mode}_$$corner.rpt \
+	  $(LAYOUT) signoff/flat_timing.tcl > $(BUILD)/checks/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep "^flat timing" $(BUILD)/checks/flat_$${mode}_$$corner.log || tail -5 $(BUILD)/checks/flat_$${mode}_$$corner.log; \
+	done; done; exit $$status
+vt-mix: $(BUILD)/kiosk_tile/final.def $(BUILD)/kiosk_top/final.def
+	python3 signoff/vt_mix.py $^
+
+# every level to GDS, then sign-off of each, one at a time for memory, and the checks across the hierarchy
+signoff: tile top
+	@status=0; \
+	signoff run signoff/kiosk_tile.toml --out $(BUILD)/signoff/kiosk_tile -j $(THREADS) || status=1; \
+	signoff run signoff/kiosk_top.toml --out $(BUILD)/signoff/kiosk_top -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory clock-insertion || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory vt-mix || status=1; \
+	$(MAKE) --no-print-directory check-scan || status=1; \
+	$(MAKE) --no-print-directory check-halt || status=1; \
+	exit $$status
 include check.mk
+include tests/scan.mk

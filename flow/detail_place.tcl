@@ -1,6 +1,11 @@
 source flow/common.tcl
 load_stage global_place
 
+# without this the repair takes out input buffers whose port drives a single gate
+if {$KEEP_PORT_BUFFERS} {
+  set_opt_config -keep_port_buffers 1
+}
+
 estimate_parasitics -placement
 detailed_placement
 improve_placement

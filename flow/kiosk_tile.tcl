@@ -27,3 +27,30 @@ set PLACE_DENSITY 0.60
 set PLACED_UTILIZATION_LIMIT 70
 set SETUP_SLACK_MARGIN 0
 set ROUTING_LAYER_ADJUSTMENT 0.25
+set KEEP_PORT_BUFFERS 0
+
+# clock tree
+# M5 has 19 ohm/um against the platform's estimate of 51 for clock wires, and the lvt buffers keep
+# the tile's own insertion near its 250 ps share
+set CLOCK_ROUTING_LAYERS M4-M5
+set CLOCK_WIRE_LAYER M5
+set CLOCK_BUFFERS {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CLOCK_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+set CLOCK_MAX_SKEW 30
+set CLOCK_TREE_ARGS {}
+set CTS_SETUP_MARGIN 10
+# flat timing reads hold inside a block some 5 ps worse than the block alone
+set HOLD_SLACK_MARGIN 10
+
+# routing
+set LIMIT_MARGIN 0
+set SLEW_LIMIT 320
+set GLOBAL_ROUTE_ADJUSTMENT 0.15
+set ROUTE_SETUP_MARGIN 5
+# each threshold flavour fills beside its own cells
+set FILL_CELLS {}
+foreach flavour {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -44,3 +44,33 @@ set PLACE_DENSITY 0.60
 set PLACED_UTILIZATION_LIMIT 70
 set SETUP_SLACK_MARGIN 0
 set ROUTING_LAYER_ADJUSTMENT 0.25
+set KEEP_PORT_BUFFERS 1
+
+# clock tree
+# In func the tiles share no timed path, so a tree that weighs data paths leaves their clock pins
+# 75 ps apart. Built for skew alone, with the tiles' own latency from their views, strong trunk
+# buffers and repeaters at most 120 um apart, the pins come within 30 ps and every core flop of
+# the block within 60.
+set CLOCK_ROUTING_LAYERS M6-M7
+set CLOCK_WIRE_LAYER M7
+set CLOCK_BUFFERS {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set CLOCK_ROOT_BUFFER BUFx24_ASAP7_75t_L
+set CLOCK_MAX_SKEW 10
+set CLOCK_TREE_ARGS {-no_timing -sink_clustering_max_diameter 30 -distance_between_buffers 120}
+set CTS_SETUP_MARGIN 10
+set HOLD_SLACK_MARGIN 10
+
+# routing
+# sign-off's extraction read the scan enable's long nets 25% slower than the flow's
+set LIMIT_MARGIN 25
+set SLEW_LIMIT 320
+# the placement is judged at 0.25, and the router is given back a share of the tracks
+set GLOBAL_ROUTE_ADJUSTMENT 0.15
+set ROUTE_SETUP_MARGIN 10
+# each threshold flavour fills beside its own cells
+set FILL_CELLS {}
+foreach flavour {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -40,23 +40,39 @@ proc move_iterm {iterm net} {
   }
 }
 
-# an output port takes the chain's last net; a tie cell that drove it goes
+# an output port takes the chain's last net, and the constant that drove it goes with its buffers
 proc drive_port {name net} {
   set bterm [$::block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
     $bterm disconnect
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_driver $old
   }
   $bterm connect $net
+}
+
+# a net that drives nothing loses its tie or buffer, and so on back to the tie
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} return
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_driver $input
+  }
 }
 
 proc output_of {inst} {

@@ -26,15 +26,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
 file delete $results/congestion.rpt
 global_route -allow_congestion -congestion_report_file $results/congestion.rpt
-set places 0
-set overflow 0
-set congestion [expr {[file exists $results/congestion.rpt] ? [read [open $results/congestion.rpt]] : ""}]
-foreach line [split $congestion "\n"] {
-  if {[regexp {congestion:(\d+)} $line -> tracks]} {
-    incr places
-    incr overflow $tracks
-  }
-}
+lassign [routing_overflow $results/congestion.rpt] overflow places
 
 set summary [format "%s placed at %s: setup slack %.1f ps, TNS %.1f ps, hold slack %.1f ps, %d cells, %.1f um2, SLVT %.1f%%, routing overflow %d tracks at %d places" \
   $level $::env(CORNER) [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $cells $area [expr {100.0 * $slvt / $cells}] $overflow $places]

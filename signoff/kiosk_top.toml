@@ -82,3 +82,9 @@ input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# the divider register is clocked early on purpose, so that the AXI clock it makes reaches the AXI
+# flops with the core flops; axi_phase is its data, and it is held to the budget at every corner
+[[timing.offset]]
+name = ["u_clock_div.divider_q$_DFF_P_"]
+reason = "the clock divider register is clocked about 150 ps ahead of the core flops so that the AXI clock it makes lands with them; its axi_phase input path meets setup and hold against the early clock at every corner"

@@ -1,0 +1,33 @@
+source flow/common.tcl
+load_stage detail_place
+
+# clock wires are estimated on the layer that the trunks take
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+estimate_parasitics -placement
+
+clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER -max_skew $CLOCK_MAX_SKEW {*}$CLOCK_TREE_ARGS
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# setup and hold at the slow and the fast corner
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_latency
+foreach corner {slow fast} {
+  puts "$corner: setup [worst_slack -max -corner $corner], hold [worst_slack -min -corner $corner]"
+}
+report_design_area
+
+save_stage cts
+stage_summary cts

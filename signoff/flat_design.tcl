@@ -1,0 +1,16 @@
+# both levels flat at one corner: the final netlists, the top's and every tile copy's parasitics, and a mode's constraints
+foreach lib $::env(FLAT_LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog build/kiosk_tile/final.v
+read_verilog build/kiosk_top/final.v
+link_design kiosk_top
+
+read_spef build/kiosk_top/final.spef
+foreach inst [get_cells -filter "ref_name == kiosk_tile" *] {
+  read_spef -path [get_full_name $inst] build/kiosk_tile/final.spef
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/kiosk_top/$::env(FLAT_MODE).sdc
+set_propagated_clock [all_clocks]
