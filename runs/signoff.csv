@@ -1,0 +1,14 @@
+name,figure,value
+kiosk_tile,bench_max_latency_cycles,303
+kiosk_tile,cell_area_um2,5245.84
+kiosk_tile,core_area_um2,8269.31
+kiosk_tile,die_area_um2,8666.82
+kiosk_tile,excepted_endpoints,0
+kiosk_tile,exceptions,2
+kiosk_tile,hold_slack_ns,0.011353
+kiosk_tile,period_ns,1
+kiosk_tile,power_mw,2.88757
+kiosk_tile,setup_slack_ns,0.033253
+kiosk_tile,synth_cells,27024
+kiosk_tile,timed_endpoints,28654
+kiosk_tile,wire_length_um,195750
