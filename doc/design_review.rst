@@ -38,7 +38,8 @@ First review
      - serious
      - The divider register and the synchronizers are kept off the chains, and the tester toggles
        ``axi_phase`` every shift cycle.
-     - open: the scan shift simulation through every chain is not built yet
+     - ``make check-scan``: all ten chains shift a pattern end to end, the AXI chains on the
+       divided clock
    * - R4
      - A core reset in mid-codeword leaves the store out of step with the input framing for good.
      - serious
@@ -51,14 +52,15 @@ First review
        top's.
      - serious
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are exempt from the tile's pin-register rule.
-     - open: the scan shift simulation across top and tiles is not built yet
+     - ``make check-scan``: the core chains run through the top and all sixteen tile copies and
+       shift in step
    * - R6
      - A separate tile halt register behind the pin register makes the halt take four cycles.
      - serious
      - The flag register is the tile's ``st_converged`` output register and the halt register is its
        ``ctl_halt`` input register, which drives the clock-gate enables directly.
-     - assertions in ``kiosk_top`` and ``kiosk_tile``, checked in every bench run; the measurement of
-       halt latency for every tile is open
+     - assertions in ``kiosk_top`` and ``kiosk_tile``, checked in every bench run; ``make check-halt``
+       measures at most 3 cycles over 485 halt events for every tile
    * - R7
      - A tile chosen for min-sum twice in a row starts with the first codeword's check messages and
        flip counts.
@@ -123,7 +125,7 @@ Second review
        the ready and valid gating are driven from its clocked output. The two added cycles are in the
        minimum reset length.
      - bench run ``resets`` (resets at the minimum length, alone and together); sign-off crossings
-       check on the layout (open until the first whole sign-off run)
+       check (passed at the tile; at the top in the layout run of the top)
    * - S3
      - A FRAMING_ERROR clear written during a core reset is acknowledged and lost.
      - serious

@@ -79,5 +79,10 @@ Check                            Contents
 equivalence                      the tile's netlist after global placement against the RTL
 ================================ ==============================================================
 
-Not yet built: the scan shift simulation through every chain, the halt latency measured per tile in
-simulation, and gate-level runs of the bench outside the sign-off command.
+``make check-scan`` (``tests/scan/``) shifts a pattern through all ten chains of the placed
+netlists, the sixteen tile copies included, with the AXI clock made from ``axi_phase`` as in shift
+mode, and checks each chain's length and inversion. ``make check-halt`` (``tests/halt/``) runs the
+RTL over every vector file and measures, for every tile and halt event, the edges from the flag to
+the tile's halt register, and checks that no decoding state changes after the third edge. Both were
+seen to fail on a planted fault (a tile netlist whose chain bypasses a flop, and the top's halt
+register delayed by one more register).

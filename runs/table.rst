@@ -3,7 +3,9 @@ Runs
 
 All figures at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup and 8 ps hold uncertainty, scan flops
 and clock gates in, and ideal clocks before the clock tree. Slack in ps, area in um2 of placed
-cells. Overflow is the global router's estimate in tracks.
+cells. Overflow is the global router's estimate in tracks. Rows 1 to 7 have ideal clocks; from row 8
+the clock tree is built and slack is the flow's own report at SS, except where a sign-off run is
+named.
 
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 No. Level    Run                            Stage         WNS     TNS    Hold  Overflow  DRC   Area    Cells
@@ -15,7 +17,17 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 5   top      west channel 8.64 um           detail place  \+86.8  0      33.4  15        ..    3554    24285
 6   tile     scan flops sizeable            detail place  \+45.9  0      17.9  0         ..    4950    28579
 7   top      scan flops sizeable            detail place  \+76.8  0      30.0  5         ..    3989    26069
+8   tile     clock tree                     clock tree    \+34.9  0      10.0  ..        ..    5176    30701
+9   tile     routing                        global route  \+18.2  0      10.0  1         ..    5214    31136
+10  tile     routing                        final         \+21.5  0      11.9  ..        0     5246    31574
+11  tile     whole sign-off                 sign-off      \+33.3  0      11.4  ..        0     5246    31574
+12  top      clock tree                     clock tree    \+29.3  0      10.2  ..        ..    3435    24556
+13  top      routing                        global route  \+20.6  0      10.3  4         ..    4134    27914
+14  top      routing                        final         \+15.3  0      10.0  ..        0     4202    28780
+15  top      sign-off, timing groups        sign-off      \+12.6  0      7.5   ..        ..    4202    28780
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
-``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``.
+``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 15 in
+``03-back-end.rst``. Sign-off hold is the worst over the corners (FF); DRC is the router's count,
+and the sign-off deck's count in row 11.

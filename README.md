@@ -8,29 +8,37 @@ bit-flipping iterations and, for the four best tiles, up to 4 layered offset min
 A control top (`kiosk_top`) holds the double-buffered LLR store, the halt and selection control,
 the output unpermute and an AXI4-Lite register bank. The block is built on ASAP7 at 1.0 GHz.
 
-![Placed top level: sixteen tiles in a 4 x 4 array with the west strip](doc/layout.png)
+![Routed top level, M2 to M5 and M7: sixteen tiles in a 4 x 4 array, the two spines and the west strip](doc/layout.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size with
-positive setup slack at SS, and the bench passes with the throughput figure. Clock trees, routing,
-GDS and the whole sign-off run are the next work. Open items stand in `signoff/pending`.
+The design is **not signed off**. The tile passes the whole sign-off run (SIGNOFF PASS). The top is
+routed, has GDS and meets setup and hold at every corner in both modes, but its whole sign-off run
+has not been made: its port skew misses by 14 ps and its DRC deck was not run, and both stand in
+`signoff/pending`. RTL freeze is declared at commit `8c5feab`: later RTL changes need a reason
+from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (placed, ideal clock) | 1.0 ns, 5% OCV, 30 ps | tile +45.9 ps, top +76.8 ps | `runs/02-placement.rst` |
-| Hold at SS (placed, ideal clock) | 8 ps | tile +17.9 ps, top +30.0 ps | `runs/02-placement.rst` |
-| Hold at FF | met | not measured yet | |
+| Core clock, setup at SS | 1.0 ns, 5% OCV, 30 ps | tile +33.3 ps, top +12.6 ps, flat +21.5 ps | runs 11, 15; `make flat-timing` |
+| Hold, worst corner (FF) | 8 ps uncertainty | tile +11.4 ps, top +7.5 ps, flat +10.0 ps | runs 11, 15; `make flat-timing` |
+| Scan shift, 100 MHz | met | tile +5.76 ns, top +0.37 ns setup at SS | runs 11, 15 |
 | Latency, last beat to output | 400 cycles | 303 cycles | bench run `workload` |
-| Synthesized cells, tile x 16 + top | about 466,000 | 443,148 (27,024 x 16 + 10,764) | `runs/01-first-synthesis.rst` |
-| SLVT share | at most 25% | 0% at both levels (RVT and LVT only) | `runs/02-placement.rst` |
-| Clock insertion and skew | 595 ps core, 714 ps AXI, 100 ps | not built yet | |
-| Static IR drop | 1.0% tile, 2.0% top | not measured yet | |
-| Halt latency | 3 cycles | assertions hold in every bench run; per-tile measurement not built yet | bench |
-| Utilization | 52% tile, 58% top strips | see `runs/02-placement.rst` | `flow/check_floorplan.py` |
-| DRC, LVS | stock block's classes only | not run yet | |
+| Clock insertion, core | 595 ps | 457.7 to 556.7 ps | `make clock-insertion` |
+| Clock insertion, AXI | 714 ps | 507.4 to 508.9 ps | `make clock-insertion` |
+| Skew across the block | 100 ps | 99.1 ps | `make clock-insertion` |
+| Port skew at the top (sign-off) | 50 ps | 64 ps at SS, open | run 15 |
+| SLVT share | at most 25% | 0% at both levels | `make vt-mix` |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.203%; top not run yet | run 11 |
+| Halt latency | 3 cycles | at most 3 cycles over 485 events, every tile | `make check-halt` |
+| Scan chains | every chain shifts | 10 of 10 | `make check-scan` |
+| DRC, LVS | stock block's classes only | tile pass; top not run | run 11 |
+| Synthesized cells | about 466,000 | 443,148 (27,024 x 16 + 10,764), 16 tiles | run 1 |
+| Utilization at start | 52% tile, 58% top strips | tile 51.8% | `flow/check_floorplan.py` |
 
-The figures come from the runs named in `runs/` at commit `acd3ce1` and later.
+Run numbers refer to `runs/table.rst`, whose records give the report lines. The figures come from
+the runs at commits `dbc02e2` to `d94d95b`; the databases rebuild from these commits with
+`make all`, and the tile's final DEF rebuilt byte for byte.
 
 ## Layout of the repository
 
@@ -55,8 +63,11 @@ The test command, which CI runs on every landing:
 
 It runs the model's self-checks, the bench and its mutants through the sign-off command, the tile
 through global placement with its constraint, supply, floorplan and equivalence checks, and the
-early sign-off of both levels. `make tile top` builds both levels through detailed placement, and
-a stage is rebuilt only when the content of its inputs changes.
+early sign-off of both levels. `make tile top` builds both levels, and
+a stage is rebuilt only when the content of its inputs changes. `make all` builds both levels
+to GDS, and `make signoff` rebuilds them and runs the sign-off command on both levels and the
+project's own checks across the hierarchy (clock insertion, flat timing, SLVT share, scan shift and
+halt latency).
 
 ## Tools needed
 
