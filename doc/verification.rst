@@ -84,5 +84,6 @@ netlists, the sixteen tile copies included, with the AXI clock made from ``axi_p
 mode, and checks each chain's length and inversion. ``make check-halt`` (``tests/halt/``) runs the
 RTL over every vector file and measures, for every tile and halt event, the edges from the flag to
 the tile's halt register, and checks that no decoding state changes after the third edge. Both were
-seen to fail on a planted fault (a tile netlist whose chain bypasses a flop, and the top's halt
+seen to fail on a planted fault (a tile clock gate whose test enable is tied low, a flop
+bypassed in the chain, and the top's halt
 register delayed by one more register).

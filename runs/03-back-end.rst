@@ -45,6 +45,24 @@ windows took 49 minutes on four cores, so the top's 378 windows of cells would t
 The tile's GDS, which the top's holds sixteen times, passed the deck. The item stands in
 ``signoff/pending``.
 
+A second run of the top took the logic and layout groups (size, equivalence, structure,
+crossings, placement, macros, grid, routing, power, drop, levels). Size, crossings, placement,
+macros, grid, routing and power passed, and the static drop is 0.449% against the top's share of
+2.0%. Three checks failed, and each stands in ``signoff/pending``:
+
+::
+
+   fail constant_output: s_axil_bresp[0], s_axil_bresp[1], s_axil_rresp[0], s_axil_rresp[1]
+   fail undriven: 120 undriven nets and pins ...: rebuffer1309.A, rebuffer1310.A, ...
+   fail macros: 8 of 4528 macro inputs differ from the synthesised netlist: g_tile[0].u_tile/scan_in[0], ...
+   fail kiosk_tile: no run of its own has judged this GDS
+
+The constant responses and the unread protection inputs are as the interface specifies and need
+entries with reasons. The undriven repair-buffer inputs are not explained yet and are the first
+item of the next layout round. The tile scan inputs are rewired by the stitch stage, after
+synthesis. The level check failed because the GDS merge writes a time stamp, so the tile's rebuilt
+GDS differs in bytes from the one its whole run judged, although its final DEF is identical.
+
 Across the hierarchy
 --------------------
 

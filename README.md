@@ -13,9 +13,10 @@ the output unpermute and an AXI4-Lite register bank. The block is built on ASAP7
 ## Status
 
 The design is **not signed off**. The tile passes the whole sign-off run (SIGNOFF PASS). The top is
-routed, has GDS and meets setup and hold at every corner in both modes, but its whole sign-off run
-has not been made: its port skew misses by 14 ps and its DRC deck was not run, and both stand in
-`signoff/pending`. RTL freeze is declared at commit `8c5feab`: later RTL changes need a reason
+routed, has GDS, meets setup and hold at every corner in both modes and its static drop is within
+its share, but its whole sign-off run has not been made. Its port skew misses by 14 ps, its DRC
+deck was not run, and its structure, macro-input equivalence and level checks fail on causes
+listed in `signoff/pending`, with the next fixes in `runs/03-back-end.rst`. RTL freeze is declared at commit `8c5feab`: later RTL changes need a reason
 from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
@@ -29,7 +30,7 @@ from a report, a review or a failing test.
 | Skew across the block | 100 ps | 99.1 ps | `make clock-insertion` |
 | Port skew at the top (sign-off) | 50 ps | 64 ps at SS, open | run 15 |
 | SLVT share | at most 25% | 0% at both levels | `make vt-mix` |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.203%; top not run yet | run 11 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.203%, top 0.449% | runs 11, 16 |
 | Halt latency | 3 cycles | at most 3 cycles over 485 events, every tile | `make check-halt` |
 | Scan chains | every chain shifts | 10 of 10 | `make check-scan` |
 | DRC, LVS | stock block's classes only | tile pass; top not run | run 11 |
