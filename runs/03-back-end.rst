@@ -58,8 +58,12 @@ macros, grid, routing and power passed, and the static drop is 0.449% against th
    fail kiosk_tile: no run of its own has judged this GDS
 
 The constant responses and the unread protection inputs are as the interface specifies and need
-entries with reasons. The undriven repair-buffer inputs are not explained yet and are the first
-item of the next layout round. The tile scan inputs are rewired by the stitch stage, after
+entries with reasons. The 120 undriven buffers (8 chains times 15 links between tiles) were
+inserted by repair on the synthesized nets from one tile's ``scan_out`` to the next tile's
+``scan_in``. The stitch stage then connected the tiles' scan pins to chain nets of its own, and
+left those buffers with no driver and no load (``rebuffer1309`` takes ``_04198_``, which nothing
+drives in the final netlist). The stitch stage must remove them, which is the first item of the
+next layout round. The tile scan inputs are rewired by the stitch stage, after
 synthesis. The level check failed because the GDS merge writes a time stamp, so the tile's rebuilt
 GDS differs in bytes from the one its whole run judged, although its final DEF is identical.
 
