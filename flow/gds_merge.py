@@ -40,5 +40,8 @@ for cell in layout.top_cells():
 
 if missing:
     sys.exit(f"cells without a layout: {' '.join(sorted(missing)[:20])}")
-layout.write(out)
+# no time stamps, so that a rebuild from the same database gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"wrote {out}: {len(list(top_cell.called_cells()))} cells under {top}, {len(orphans)} unused layouts dropped")
