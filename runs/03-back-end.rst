@@ -67,6 +67,14 @@ next layout round. The tile scan inputs are rewired by the stitch stage, after
 synthesis. The level check failed because the GDS merge writes a time stamp, so the tile's rebuilt
 GDS differs in bytes from the one its whole run judged, although its final DEF is identical.
 
+A third run of the top (run 17, ending at 02:35) took lock, size, structure, placement, grid,
+the timing groups, macros, LVS and routing. LVS passed on the merged GDS with the sixteen tiles,
+and the other results repeat runs 15 and 16::
+
+   PASS  lvs          7 of 7 items passed, 446 s
+   OPEN  clocks       13 of 16 items passed, 624 s
+   FAIL  levels       0 of 1 items passed, 0 s
+
 Across the hierarchy
 --------------------
 
@@ -85,5 +93,5 @@ Check                            Figure                                         
 ================================ =================================================== ==================
 
 The core skew of 99.1 ps leaves 0.9 ps of margin and is the next item to improve, together with the
-north strip's trunk. Not run: the top's whole sign-off (bench, gate-level simulation, equivalence,
-power, IR drop and LVS at the top), and the DRC deck on the top.
+north strip's trunk. Not run: the top's whole sign-off (its bench, coverage and mutants ran in CI, its gate-level
+simulation and RTL comparison did not), and the DRC deck on the top.

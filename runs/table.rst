@@ -26,9 +26,10 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 14  top      routing                        final         \+15.3  0      10.0  ..        0     4202    28780
 15  top      sign-off, timing groups        sign-off      \+12.6  0      7.5   ..        ..    4202    28780
 16  top      sign-off, logic and layout     sign-off      ..      ..     ..    ..        0     4202    28870
+17  top      sign-off, timing and decks     sign-off      \+12.6  0      7.5   ..        ..    4202    28870
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
-``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 16 in
+``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 17 in
 ``03-back-end.rst``. Sign-off hold is the worst over the corners (FF); DRC is the router's count,
 and the sign-off deck's count in row 11.

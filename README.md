@@ -33,7 +33,7 @@ from a report, a review or a failing test.
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.203%, top 0.449% | runs 11, 16 |
 | Halt latency | 3 cycles | at most 3 cycles over 485 events, every tile | `make check-halt` |
 | Scan chains | every chain shifts | 10 of 10 | `make check-scan` |
-| DRC, LVS | stock block's classes only | tile pass; top not run | run 11 |
+| DRC, LVS | stock block's classes only | tile: both pass; top: LVS passes, DRC not run | runs 11, 17 |
 | Synthesized cells | about 466,000 | 443,148 (27,024 x 16 + 10,764), 16 tiles | run 1 |
 | Utilization at start | 52% tile, 58% top strips | tile 51.8% | `flow/check_floorplan.py` |
 
