@@ -79,15 +79,51 @@ proc output_of {inst} {
   [$inst findITerm QN] getNet
 }
 
-# hardened blocks in index order, whose chain k continues the top's chain k
-set blocks {}
+# Where hardened blocks carry a chain, the synthesized netlist already runs it from the port through
+# every block in index order, so the top's own flops continue it from the net that reached the
+# output port, and the blocks' pins keep their synthesized nets. A block's scan output comes late in
+# the cycle, so each such chain first takes the free flop nearest the block's pin, and the long way
+# to the rest of its flops starts from that flop.
+set blocks 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    regexp {\d+} [$inst getName] index
-    lappend blocks [list $index $inst]
+    incr blocks
   }
 }
-set blocks [lmap entry [lsort -integer -index 0 $blocks] { lindex $entry 1 }]
+
+# the place of the pin that drives a net
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        return [list $x $y]
+      }
+    }
+  }
+  error "[$net getName] has no placed driver"
+}
+
+# the flop nearest a place, taken out of the list
+proc take_nearest {listname place} {
+  upvar $listname flops
+  lassign $place px py
+  set best -1
+  set distance 0
+  set index 0
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    set d [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best < 0 || $d < $distance} {
+      set best $index
+      set distance $d
+    }
+    incr index
+  }
+  set inst [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  return $inst
+}
 
 foreach group $SCAN_GROUPS {
   lassign $group clock ports
@@ -98,28 +134,37 @@ foreach group $SCAN_GROUPS {
       lappend flops $inst
     }
   }
-  set order [serpentine $flops]
   set count [llength $ports]
-  set through_blocks [expr {$clock eq $SCAN_BLOCK_CLOCK}]
+  set through_blocks [expr {$clock eq $SCAN_BLOCK_CLOCK && $blocks > 0}]
+  set heads {}
+  set sources {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set port [lindex $ports $chain]
+    if {$through_blocks} {
+      set net [port_net "scan_out\[$port\]"]
+      if {$net eq "NULL"} {
+        error "scan_out\[$port\] has no net to continue from"
+      }
+      lappend heads [take_nearest flops [driver_place $net]]
+    } else {
+      set net [port_net "scan_in\[$port\]"]
+      lappend heads {}
+    }
+    lappend sources $net
+  }
+  set order [serpentine $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
     set port [lindex $ports $chain]
     set first [expr {$chain * [llength $order] / $count}]
     set last [expr {($chain + 1) * [llength $order] / $count - 1}]
-    set net [port_net "scan_in\[$port\]"]
+    set net [lindex $sources $chain]
     set length 0
-    foreach inst [lrange $order $first $last] {
+    foreach inst [list {*}[lindex $heads $chain] {*}[lrange $order $first $last]] {
       move_iterm [$inst findITerm SI] $net
       set net [output_of $inst]
       incr length
     }
-    if {$through_blocks} {
-      foreach inst $blocks {
-        move_iterm [$inst findITerm "scan_in\[$chain\]"] $net
-        set net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
-        move_iterm [$inst findITerm "scan_out\[$chain\]"] $net
-      }
-    }
     drive_port "scan_out\[$port\]" $net
-    puts "chain $port: $length flops[expr {$through_blocks ? [format { and %d blocks} [llength $blocks]] : {}}]"
+    puts "chain $port: $length flops[expr {$through_blocks ? " after $blocks blocks" : {}}]"
   }
 }

@@ -340,13 +340,13 @@ def main():
     check_level(tile, tile_chains, TILE_CHAINS, faults)
     check_level(top, top_chains, CORE_CHAINS + AXI_CHAINS, faults)
 
-    # top flops first, then every tile in index order
+    # every tile in index order, then the top's own flops
     tiles = sorted({instance.name for instance in top.instances if instance.cell == "kiosk_tile"}, key=index_of)
     for index, chain in enumerate(top_chains):
         if index < CORE_CHAINS:
-            first_block = chain.order.index("block") if "block" in chain.order else len(chain.order)
-            if "flop" in chain.order[first_block:]:
-                faults.append(f"kiosk_top chain {index}: top flops do not all come before the tiles")
+            first_flop = chain.order.index("flop") if "flop" in chain.order else len(chain.order)
+            if "block" in chain.order[first_flop:]:
+                faults.append(f"kiosk_top chain {index}: the tiles do not all come before the top flops")
             if chain.blocks != tiles:
                 faults.append(f"kiosk_top chain {index}: tiles in order {[index_of(n) for n in chain.blocks]}")
         elif chain.blocks:
