@@ -115,7 +115,7 @@ $(BUILD)/$(1)/timing.summary: $(BUILD)/$(1)/timing.hash
 	cat $$@
 
 # clock tree, repair at both corners, global and detailed routing, fill
-$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/detail_place.odb flow/cts.tcl $(FLOW_COMMON) $$($(1)_FAST_MACRO_LIBS) FORCE
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/detail_place.odb flow/cts.tcl flow/clock_balance.tcl $(FLOW_COMMON) $$($(1)_FAST_MACRO_LIBS) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:clock tree" --text="$(call corner_libs,FF) $(REPAIR_DESIGN_ARGS)")
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call both_corners,$(1)) $(call layout,$(1),cts)

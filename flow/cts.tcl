@@ -8,6 +8,14 @@ estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER -max_skew $CLOCK_MAX_SKEW {*}$CLOCK_TREE_ARGS
 estimate_parasitics -placement
+
+# late branches get a trunk of their own where the level asks for it
+if {[info exists CLOCK_BALANCE]} {
+  source flow/clock_balance.tcl
+  balance_clock_leaves {*}$CLOCK_BALANCE
+  remove_unloaded_clock_buffers
+  estimate_parasitics -placement
+}
 report_clock_latency
 report_clock_skew
 

@@ -57,6 +57,11 @@ set CLOCK_BUFFERS {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx
 set CLOCK_ROOT_BUFFER BUFx24_ASAP7_75t_L
 set CLOCK_MAX_SKEW 10
 set CLOCK_TREE_ARGS {-no_timing -sink_clustering_max_diameter 30 -distance_between_buffers 120}
+# The tree's buffers stand in the strips and channels, so the branch to the north strip's west half
+# went down the west strip and back, and its output registers came 70 to 100 ps after the mean.
+# Leaves over 15 ps late, grouped within 200 um, get a chain of up to six BUFx16f from an ancestor
+# within 150 um, at the slow corner: clock, scene, slack, span, reach, buffer, longest chain.
+set CLOCK_BALANCE {core_clk slow 15 200 150 BUFx16f_ASAP7_75t_L 6}
 set CTS_SETUP_MARGIN 10
 set HOLD_SLACK_MARGIN 10
 
