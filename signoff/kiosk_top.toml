@@ -25,7 +25,29 @@ lib = { slow = "build/kiosk_tile/kiosk_tile_SS.lib", typical = "build/kiosk_tile
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops join the chains in the flow after global placement"
+reason = "the top's own flops join chains 0 to 7 after the tiles, and make chains 8 and 9, in the flow after global placement"
+
+# the register bank as the interface gives it
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY (interface, Register bank)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the protection attributes are ignored (interface, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]",
+  "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
+  "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]",
+  "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+  "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+  "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]",
+  "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every writable field lies in bits 0 to 6 of byte 0, so a write reads wstrb[0] and wdata[6:0] only (interface, Register bank)"
 
 [[crossing]]
 scheme = "synchroniser"
