@@ -40,12 +40,16 @@ proc move_iterm {iterm net} {
   }
 }
 
-# an output port takes the chain's last net, and the constant that drove it goes with its buffers
+# An output port takes the chain's last net, and the constant that drove it goes with its buffers.
+# A net that keeps its loads gives up the port's name, which would stand for the port in a netlist.
 proc drive_port {name net} {
   set bterm [$::block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
+    if {[$old getName] eq $name} {
+      $old rename "[regsub -all {[][]} $name _]through_blocks"
+    }
     remove_dead_driver $old
   }
   $bterm connect $net
