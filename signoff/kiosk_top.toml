@@ -1,6 +1,6 @@
 include = "signoff/kiosk_top.limits.toml"
 design = "designs/kiosk_top.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/kiosk_top/synth.v"
