@@ -76,6 +76,8 @@ Check                            Contents
                                  scan chains of a placed DEF against the settings
 ``flow/check_constraints.tcl``   no unconstrained endpoint, no constraint that matches nothing,
                                  no unconnected supply, in both modes
+``tests/test_scan_chains.py``    the scan chain tracer on two small netlists: tiles then the top's
+                                 flops pass, the top's flops ahead of the tile fail
 equivalence                      the tile's netlist after global placement against the RTL
 ================================ ==============================================================
 

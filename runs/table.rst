@@ -27,9 +27,17 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 15  top      sign-off, timing groups        sign-off      \+12.6  0      7.5   ..        ..    4202    28780
 16  top      sign-off, logic and layout     sign-off      ..      ..     ..    ..        0     4202    28870
 17  top      sign-off, timing and decks     sign-off      \+12.6  0      7.5   ..        ..    4202    28870
+18  top      chains from the last tile      detail place  -77.1   -634   30.2  39        ..    3862    25305
+19  top      head flop by the last tile     detail place  \+77.2  0      30.3  24        ..    3916    25034
+20  top      clock tree, late leaves        clock tree    -100.9  -267   10.2  ..        ..    3865    28016
+21  top      routing                        global route  \+42.2  0      9.6   3         ..    4632    31375
+22  top      routing                        final         \+33.4  0      10.5  ..        0     4676    31919
+23  top      sign-off, timing groups        sign-off      \+36.7  0      8.6   ..        ..    4676    31919
+24  tile     whole sign-off, second         sign-off      \+33.3  0      11.4  ..        0     5246    31574
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
 ``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 17 in
-``03-back-end.rst``. Sign-off hold is the worst over the corners (FF); DRC is the router's count,
-and the sign-off deck's count in row 11.
+``03-back-end.rst``, runs 18 on in ``05-full-pass.rst``. Sign-off hold is the worst over the corners
+(FF); DRC is the router's count, and the sign-off deck's count in rows 11 and 24. Run 18 was also
+routed to see its cost (setup +10.9 ps, 34,543 cells) and then replaced by run 19.
