@@ -12,7 +12,8 @@ foreach layer {M7 M8 M9} {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# the default cut arrays of the stack put its m6 to m7 cuts 34 nm apart, and the deck wants 45
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 # the default cut arrays break the via spacing rules between m8 and m9
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
