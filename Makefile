@@ -68,10 +68,11 @@ $(1)-timing: $(BUILD)/$(1)/timing.summary
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-global-route: $(BUILD)/$(1)/global_route.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-detail-place $(1)-timing
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final $(1)-gds
 
 $(BUILD)/$(1)/synth.hash: $$($(1)_RTL) constraints/$(1)/func.sdc tools/synth.tcl FORCE
 	$$(call stamp,$(kit_text) --text="$$($(1)_BLACKBOXES)")
@@ -133,7 +134,13 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$(call both_corners,$(1)) $(call layout,$(1),detail_route)
 	cat $(BUILD)/$(1)/route.summary
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/route.odb flow/final.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:routing)
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
+	$(call both_corners,$(1)) $(call layout,$(1),eco)
+	cat $(BUILD)/$(1)/eco.summary
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:routing)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.hash
 	$(call both_corners,$(1)) $(call layout,$(1),final)
@@ -205,10 +212,12 @@ vt-mix: $(BUILD)/kiosk_tile/final.def $(BUILD)/kiosk_top/final.def
 	python3 signoff/vt_mix.py $^
 
 # every level to GDS, then sign-off of each, one at a time for memory, and the checks across the hierarchy
+# The layout keeps THREADS, so that it repeats; the sign-off runs may take more jobs.
+SIGNOFF_JOBS ?= $(THREADS)
 signoff: tile top
 	@status=0; \
-	signoff run signoff/kiosk_tile.toml --out $(BUILD)/signoff/kiosk_tile -j $(THREADS) || status=1; \
-	signoff run signoff/kiosk_top.toml --out $(BUILD)/signoff/kiosk_top -j $(THREADS) || status=1; \
+	signoff run signoff/kiosk_tile.toml --out $(BUILD)/signoff/kiosk_tile -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/kiosk_top.toml --out $(BUILD)/signoff/kiosk_top -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory clock-insertion || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_clocked_stage route
+load_clocked_stage eco
 
 # fill every row, then give the new cells their supplies
 filler_placement $FILL_CELLS

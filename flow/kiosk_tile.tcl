@@ -47,6 +47,10 @@ set LIMIT_MARGIN 0
 set SLEW_LIMIT 320
 set GLOBAL_ROUTE_ADJUSTMENT 0.15
 set ROUTE_SETUP_MARGIN 5
+# the routed tile meets its limits with sign-off as read
+set ECO_LIMIT_MARGIN 0
+set ECO_ROUNDS 3
+set ECO_BUFFER BUFx6f_ASAP7_75t_R
 # each threshold flavour fills beside its own cells
 set FILL_CELLS {}
 foreach flavour {R L} {

@@ -72,6 +72,10 @@ set SLEW_LIMIT 320
 # the placement is judged at 0.25, and the router is given back a share of the tracks
 set GLOBAL_ROUTE_ADJUSTMENT 0.15
 set ROUTE_SETUP_MARGIN 10
+# pins within 25% of the slew limit on the routed design are mended by the ECO stage
+set ECO_LIMIT_MARGIN 25
+set ECO_ROUNDS 3
+set ECO_BUFFER BUFx6f_ASAP7_75t_R
 # each threshold flavour fills beside its own cells
 set FILL_CELLS {}
 foreach flavour {R L} {
