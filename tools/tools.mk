@@ -4,6 +4,9 @@ LAYOUT = laypnr -no_splash -exit
 SIMULATE = poppy
 EQUIVALENCE = eqcheck
 
+# layout steps that take the layout tool's own commands, sourced by the routing and final stages
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # layout options of the tool's own
 # without -case_ports the repair leaves scan_en, which case analysis holds in every mode, with all its loads
 export REPAIR_DESIGN_ARGS := -case_ports
