@@ -128,7 +128,7 @@ $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash
 	$(call both_corners,$(1)) $(call layout,$(1),global_route)
 	cat $(BUILD)/$(1)/global_route.summary
 
-$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:routing)
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$(call both_corners,$(1)) $(call layout,$(1),detail_route)
@@ -140,7 +140,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	$(call both_corners,$(1)) $(call layout,$(1),eco)
 	cat $(BUILD)/$(1)/eco.summary
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/final.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:routing)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.hash
 	$(call both_corners,$(1)) $(call layout,$(1),final)

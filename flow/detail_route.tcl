@@ -9,8 +9,8 @@ detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $MIN_ROU
 # With the default selective extraction the repair read the top 18 ps better than the final report.
 # Limits are mended on the global routes. Its own repair_design buffers long nets that break none,
 # as on the global routes, and each such round was undone for the setup that it lost.
-repair_routed_timing -skip_design -extract_args "-ext_model_file $extraction_rules -exact" -setup_margin $ROUTE_SETUP_MARGIN -hold_margin $HOLD_SLACK_MARGIN \
-  -route_args "-bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER"
+source $::env(LAYOUT_HOOKS)
+routed_repair $extraction_rules $ROUTE_SETUP_MARGIN $HOLD_SLACK_MARGIN $MIN_ROUTING_LAYER $MAX_ROUTING_LAYER
 set violations [router_markers $results/route_drc.rpt]
 
 save_stage route

@@ -5,7 +5,8 @@ load_clocked_stage eco
 filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose
-set wiring_faults [check_wiring]
+source $::env(LAYOUT_HOOKS)
+set wiring_faults [wiring_faults]
 set violations [router_markers $results/final_drc.rpt]
 
 # the database and the DEF go out before extraction, which drops the router's patches
