@@ -56,8 +56,8 @@ leaves are grouped by place, and each group gets a chain of one to six ``BUFx16f
 net within 150 um, the chain being chosen by trying each at the placement estimate. Moving the
 leaves onto an ancestor net alone was tried first and did not serve: the long, loaded net left
 them 43 to 77 ps late. On the old placement the step brought 11 leaves from +87.8 ps to -0.5 ps
-(four buffers from ``clkbuf_7_1_0``'s net). On the new placement the tree builder left no leaf more
-than 15.2 ps late, and the step moved one leaf to +3.7 ps.
+(four buffers from ``clkbuf_7_1_0``'s net). On the placement of run 19 the tree builder left no leaf
+more than 15.2 ps late, and the step moved one leaf to +3.7 ps.
 
 The sign-off timing groups on the new layout (run 23) passed port skew at every corner::
 
@@ -65,10 +65,12 @@ The sign-off timing groups on the new layout (run 23) passed port skew at every 
        u_llr_store.g_half[1].g_beat[2].data_q[153]$_DFF_P_/CLK at 0.5328, mean 0.4855
    setup_slack_func_SS_ns 0.036672   hold_slack_func_FF_ns 0.008565
 
-The margin is 2.7 ps. The latest port registers now sit behind the clock gate of the store's beat 2
-of half 1, whose gated branch runs the length of the west strip; the tree stage's estimate put that
-branch within 15 ps of the mean, and the routed layout 47 ps. The same registers are the latest of
-the block in ``make clock-insertion``.
+The margin was 2.7 ps on that layout. The latest port registers sat behind the clock gate of the
+store's beat 2 of half 1, whose gated branch runs the length of the west strip, its buffers going
+up and down the strip (at y = 152, 256, 146, 174 and 271 um); the tree stage's estimate put that
+branch within 15 ps of the mean, and the routed layout 47 ps. On the layout rebuilt for the grid
+(run 30 below) the tree builder left no leaf more than 13.5 ps late, the step added nothing, and
+port skew was 30.6 ps at SS (``u_output.out_data_q[165]`` at 0.432 ns, mean 0.4625).
 
 Whole sign-off of the tile
 --------------------------
@@ -84,25 +86,91 @@ frozen, macros, antenna, rebuilt, levels, goals and faults not applicable. Its f
    mutants_percent 90.0                control_mutants_percent 75.0
    SIGNOFF PASS kiosk_tile
 
+Whole sign-off of the top, first
+--------------------------------
+
+The top's whole run on the layout of run 22 (run 25, 04:09 to 05:03, ``-j 12``) passed 28 checks
+and failed one::
+
+   FAIL  drc          3 of 4 items passed, 3236 s
+         fail rule/V6.S.1-2-3: 53245 of 'Min. spacing between V6 : 45nm' at (15.75, 225.99) ...
+         note: the deck ran on 378 of the die's 1886 windows; --seed draws others
+   SIGNOFF FAIL kiosk_top (not signed off): 28 passed; failed: drc
+
+The markers' edge pairs are 32 nm cuts 34 nm apart on the m2 rails under the m7 straps: the via
+stack of ``add_pdn_connect -layers {M2 M7}`` used the default V6 array
+(``via6_7_544_36_1_8_66_66``, cut spacing 34). The tiles' macro grid already had a cut pitch of
+78 nm. The top's stack now has it too (``via6_7_544_36_1_7_78_78``, cut spacing 46, and 54 by 46
+on V5). The deck took 54 minutes for the top, not the eight hours estimated before: its windows
+ran side by side on twelve jobs.
+
+Rebuild on the new grid
+-----------------------
+
+The grid change moved the placement, and the top was built again from the grid (runs 26 to 29).
+The sign-off timing groups on it (run 30) gave setup +68.3 ps at SS, hold +7.7 ps at FF and port
+skew 30.6 ps (limit 50), and failed one slew::
+
+   fail slew/func/SS: 1 pins over; worst rebuffer112/A 0.3337 ns (at most 0.32)
+
+``rebuffer112`` takes the scan enable from ``rebuffer194`` in the west strip, some 165 um away, on
+a net that also feeds tiles 8 and 12. The flow's own extraction read 281.6 ps there. A scripted
+ECO stage on the routed database (``flow/eco.tcl``, between routing and fill) now takes every pin
+within 25% of the limit on extracted wires (three on the top). The routed repair's own limit pass
+was tried first and buffered some 1,900 nets into the tiles, and both its rounds were undone for
+the setup they lost. Making the net's driver stronger, three sizes up, left the pin at 280 ps,
+since the wire sets that slew. The stage now puts a buffer at the nearer load, tile 8's pin, to
+drive the far pin alone, and makes the drivers of the other two pins stronger; in two rounds no pin
+was left within the margin, with no router violation (runs 31 and 32). The tile has no such pin,
+and its final DEF and GDS came out byte for byte the same.
+
+Whole sign-off of the top, second
+---------------------------------
+
+The top's whole run on the layout of run 32 (run 33, 05:45 to 06:37, ``-j 13``, commit ``ab32ced``)
+gave SIGNOFF PASS with 29 checks passed and frozen, antenna, rebuilt, faults and record not
+applicable (record wrote the figures into ``signoff.csv``). Lines of the report::
+
+   PASS  electrical   13 of 13 items passed, 254 s
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 3060 s
+         note: the deck ran on 378 of the die's 1886 windows; --seed draws others
+         note: 325070 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed, 949 s
+   PASS  levels       1 of 1 items passed, 0 s
+   setup_slack_func_SS_ns 0.068344     hold_slack_func_FF_ns 0.007696
+   setup_slack_shift_SS_ns 0.377083    port_skew_ns 0.030556
+   ir_drop_pct 0.637                   power_mw 49.99
+   mutants_percent 90.0                control_mutants_percent 85.0
+   lines_percent 99.24                 branches_percent 98.57
+   SIGNOFF PASS kiosk_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The static drop rose from 0.449% to 0.637% (limit 2.0%) with the fewer cuts of the grid's stacks.
+The routing and final stages were then made to call the layout tool's own commands through
+``tools/layout_hooks.tcl`` (commit ``df02aa5``), and both levels were rebuilt from routing: the
+final DEF, netlist and GDS of both came out the same bytes as those that runs 24 and 33 judged.
+
 Across the hierarchy
 --------------------
 
-On the layout of run 22:
+On the layout of run 32:
 
 ================================ =================================================== ==================
 Check                            Figure                                              Limit
 ================================ =================================================== ==================
-``make clock-insertion``         core 430.2 to 529.1 ps over 117,090 flops           595 ps
-                                 (113,088 in tiles), skew 99.0 ps                     100 ps
-                                 AXI 503.6 to 506.4 ps over 182 flops                 714 ps
-``make flat-timing``             func SS setup +21.5 ps, hold +31.5 ps               0
-                                 func FF setup +469.6 ps, hold +10.5 ps              0
-                                 shift SS setup +9,021.5 ps, FF hold +10.5 ps        0
-``make vt-mix``                  SLVT 0% in both levels (top: 21,015 RVT,            25%
-                                 10,994 LVT)
+``make clock-insertion``         core 417.1 to 505.2 ps over 117,090 flops           595 ps
+                                 (113,088 in tiles), skew 88.2 ps                     100 ps
+                                 AXI 442.1 to 445.5 ps over 182 flops                 714 ps
+``make flat-timing``             func SS setup +21.5 ps, hold +33.1 ps               0
+                                 func FF setup +475.5 ps, hold +10.4 ps              0
+                                 shift SS setup +9,021.5 ps, FF hold +10.4 ps        0
+``make vt-mix``                  SLVT 0% in both levels (top: 21,864 RVT,            25%
+                                 10,301 LVT)
 ``make check-floorplan``         tile 51.8% of the core, top 56.4% of the strips     52%, 58%
-``make check-scan``              10 of 10 chains                                     every chain
+``make check-scan``              10 of 10 chains (core 14,628 and 14,644 flops,       every chain
+                                 AXI 90)
 ================================ =================================================== ==================
 
-The core skew keeps 1.0 ps of margin. Its earliest register is in tile 2
-(``u_check.g_row[2].row_min2[45]``, 430.2 ps) and its latest the gated store register above.
+The earliest register of the block is now in the north strip (``u_output.out_data_q[165]``,
+417.1 ps), and the latest in tile 13 (505.2 ps). The flat worst setup path lies inside a tile
+(the tile alone: +21.5 ps in the flow, +33.3 ps at sign-off).

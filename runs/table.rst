@@ -34,10 +34,19 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 22  top      routing                        final         \+33.4  0      10.5  ..        0     4676    31919
 23  top      sign-off, timing groups        sign-off      \+36.7  0      8.6   ..        ..    4676    31919
 24  tile     whole sign-off, second         sign-off      \+33.3  0      11.4  ..        0     5246    31574
+25  top      whole sign-off, first          sign-off      \+36.7  0      8.6   ..        53245 4680    31919
+26  top      grid cuts 78 nm apart          detail place  \+48.1  0      32.0  34        ..    3919    25123
+27  top      clock tree                     clock tree    \+55.0  0      10.1  ..        ..    4298    28243
+28  top      routing                        global route  \+75.5  0      10.5  4         ..    4658    31425
+29  top      routing                        detail route  \+85.5  0      10.3  ..        0     4708    32074
+30  top      sign-off, timing groups        sign-off      \+68.3  0      7.7   ..        ..    4708    32074
+31  top      ECO for slew                   ECO           \+85.5  0      10.3  ..        0     4708    32075
+32  top      ECO for slew                   final         \+69.2  0      10.4  ..        0     4708    32075
+33  top      whole sign-off, second         sign-off      \+68.3  0      7.7   ..        0     4712    32075
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
 ``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 17 in
 ``03-back-end.rst``, runs 18 on in ``05-full-pass.rst``. Sign-off hold is the worst over the corners
-(FF); DRC is the router's count, and the sign-off deck's count in rows 11 and 24. Run 18 was also
+(FF); DRC is the router's count, and the sign-off deck's count in rows 11, 24, 25 and 33. Run 18 was also
 routed to see its cost (setup +10.9 ps, 34,543 cells) and then replaced by run 19.

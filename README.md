@@ -12,34 +12,49 @@ the output unpermute and an AXI4-Lite register bank. The block is built on ASAP7
 
 ## Status
 
-The design is **not signed off**. The tile passes the whole sign-off run (SIGNOFF PASS). The top is
-routed, has GDS, meets setup and hold at every corner in both modes and its static drop is within
-its share, but its whole sign-off run has not been made. Its port skew misses by 14 ps, its DRC
-deck was not run, and its structure, macro-input equivalence and level checks fail on causes
-listed in `signoff/pending`, with the next fixes in `runs/03-back-end.rst`. RTL freeze is declared at commit `8c5feab`: later RTL changes need a reason
-from a report, a review or a failing test.
+Both levels pass their whole sign-off runs: the tile in run 24 and the top in run 33 of
+`runs/table.rst` (`SIGNOFF PASS kiosk_tile`, `SIGNOFF PASS kiosk_top`), in both modes at SS, TT
+and FF. The top's run takes the sixteen tiles as hardened blocks and checked that the tile's own
+whole run judged the same GDS. The project's own checks across the hierarchy meet their limits
+(table below). Still open:
+
+- `make signoff`, which rebuilds both levels from a clean checkout and runs all of the above in one
+  command, has not been run in one piece. The runs above were made stage by stage on the same
+  committed files; the last rebuild from routing gave the same final DEF, netlist and GDS bytes.
+- The release run (`signoff run --release`) has not been made.
+- Thin margins: hold at FF is +7.7 ps at the top against 8 ps of uncertainty already taken, and the
+  flat core skew is 88.2 ps against 100.
+- `signoff/pending` keeps one project row: the locked planned sizes are twice the specification's
+  estimates.
+
+RTL freeze is declared at commit `8c5feab`: later RTL changes need a reason from a report, a review
+or a failing test. None was made since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 ns, 5% OCV, 30 ps | tile +33.3 ps, top +12.6 ps, flat +21.5 ps | runs 11, 15; `make flat-timing` |
-| Hold, worst corner (FF) | 8 ps uncertainty | tile +11.4 ps, top +7.5 ps, flat +10.0 ps | runs 11, 15; `make flat-timing` |
-| Scan shift, 100 MHz | met | tile +5.76 ns, top +0.37 ns setup at SS | runs 11, 15 |
+| Core clock, setup at SS | 1.0 ns, 5% OCV, 30 ps | tile +33.3 ps, top +68.3 ps, flat +21.5 ps | runs 24, 33; `make flat-timing` |
+| Hold, worst corner (FF) | 8 ps uncertainty | tile +11.4 ps, top +7.7 ps, flat +10.4 ps | runs 24, 33; `make flat-timing` |
+| Scan shift, 100 MHz | met | tile +5.76 ns, top +0.38 ns setup at SS | runs 24, 33 |
 | Latency, last beat to output | 400 cycles | 303 cycles | bench run `workload` |
-| Clock insertion, core | 595 ps | 457.7 to 556.7 ps | `make clock-insertion` |
-| Clock insertion, AXI | 714 ps | 507.4 to 508.9 ps | `make clock-insertion` |
-| Skew across the block | 100 ps | 99.1 ps | `make clock-insertion` |
-| Port skew at the top (sign-off) | 50 ps | 64 ps at SS, open | run 15 |
+| Clock insertion, core | 595 ps | 417.1 to 505.2 ps | `make clock-insertion` |
+| Clock insertion, AXI | 714 ps | 442.1 to 445.5 ps | `make clock-insertion` |
+| Skew across the block | 100 ps | 88.2 ps | `make clock-insertion` |
+| Port skew at the top (sign-off) | 50 ps | 30.6 ps at SS | run 33 |
 | SLVT share | at most 25% | 0% at both levels | `make vt-mix` |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.203%, top 0.449% | runs 11, 16 |
+| Static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.203%, top 0.637% | runs 24, 33 |
 | Halt latency | 3 cycles | at most 3 cycles over 485 events, every tile | `make check-halt` |
 | Scan chains | every chain shifts | 10 of 10 | `make check-scan` |
-| DRC, LVS | stock block's classes only | tile: both pass; top: LVS passes, DRC not run | runs 11, 17 |
-| Synthesized cells | about 466,000 | 443,148 (27,024 x 16 + 10,764), 16 tiles | run 1 |
-| Utilization at start | 52% tile, 58% top strips | tile 51.8% | `flow/check_floorplan.py` |
+| DRC, LVS | stock block's classes only | both pass at both levels | runs 24, 33 |
+| Mutants caught | 85% and 70% | tile 90% and 75%, top 90% and 85% | runs 24, 33 |
+| Coverage | 90% | 99.2% of lines, 98.6% of branches | run 33 |
+| Synthesized cells | about 466,000 | 442,978 logic cells over both levels, 16 tiles | run 33 |
+| Utilization at start | 52% tile, 58% top strips | tile 51.8%, top 56.4% | `make check-floorplan` |
 
-Run numbers refer to `runs/table.rst`, whose records give the report lines. The figures come from
-the runs at commits `dbc02e2` to `d94d95b`; the databases rebuild from these commits with
-`make all`, and the tile's final DEF rebuilt byte for byte.
+Run numbers refer to `runs/table.rst`, whose records (`runs/05-full-pass.rst` for runs 18 on) give
+the report lines. The figures come from the layout of runs 26 to 32 and the sign-off runs 24 and
+33, made at commits `a0822df` to `ab32ced`; commit `df02aa5` rebuilt both levels from routing to
+the same bytes. `make check-halt` ran on the frozen RTL in the earlier
+round (`runs/04-scan-and-halt.rst`) and was not repeated; its inputs have not changed.
 
 ## Layout of the repository
 
