@@ -171,6 +171,18 @@ Check                            Figure                                         
                                  AXI 90)
 ================================ =================================================== ==================
 
+Worst paths of ``make flat-timing`` (reports in ``build/checks/flat_MODE_CORNER.rpt``):
+
+::
+
+   func SS setup +21.5 ps  g_tile[7].u_tile/u_datapath.posterior_check[95]
+                           -> g_tile[7].u_tile/u_datapath.group_second_q[13]
+   func SS hold  +33.1 ps  u_output.out_data_q[219] -> u_output.out_data_q[27]
+   func FF setup +475.5 ps g_tile[13].u_tile/u_control.beat_select[1]
+                           -> g_tile[13].u_tile/u_metric.slot_sum_q[11]
+   func FF hold  +10.4 ps  u_llr_store.g_half[0].g_beat[1].data_q[135]
+                           -> u_llr_store.g_half[0].g_beat[3].data_q[27]
+
 The earliest register of the block is now in the north strip (``u_output.out_data_q[165]``,
 417.1 ps), and the latest in tile 13 (505.2 ps). The flat worst setup path lies inside a tile
 (the tile alone: +21.5 ps in the flow, +33.3 ps at sign-off).
