@@ -198,6 +198,7 @@ pictures: $(BUILD)/kiosk_tile/picture.png $(BUILD)/kiosk_top/picture.png
 # checks across the hierarchy, on both levels' final netlists and parasitics
 FLAT_INPUTS := $(foreach level,kiosk_tile kiosk_top,$(BUILD)/$(level)/final.odb) signoff/flat_design.tcl
 clock-insertion: $(FLAT_INPUTS) signoff/clock_insertion.py
+	@mkdir -p $(BUILD)/checks
 	python3 signoff/clock_insertion.py --timer "$(LAYOUT)" --libs "$(call corner_libs,SS)" \
 	  --out $(BUILD)/checks/clock_insertion.tsv
 flat-timing: $(FLAT_INPUTS) signoff/flat_timing.tcl
