@@ -150,10 +150,32 @@ The routing and final stages were then made to call the layout tool's own comman
 ``tools/layout_hooks.tcl`` (commit ``df02aa5``), and both levels were rebuilt from routing: the
 final DEF, netlist and GDS of both came out the same bytes as those that runs 24 and 33 judged.
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=11`` ran on a fresh clone at commit ``cb6808a`` with an empty
+build folder (06:43 to 08:28). It built both levels from synthesis to GDS in about eight minutes,
+and the final DEF, netlist and GDS of both levels were the same bytes as those of runs 24 and 33.
+Then (runs 34 and 35)::
+
+   SIGNOFF PASS kiosk_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS kiosk_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's record check passed against the figures that run 33 wrote into ``signoff.csv``. Of the
+checks across the hierarchy, flat timing, the SLVT share, the scan shift (10 of 10 chains) and the
+halt latency (485 events, at most 3 cycles) passed with the figures below. The clock insertion
+check failed, since nothing had made the ``build/checks`` folder that it writes into::
+
+   Error: dump.tcl, 32 couldn't open "build/checks/clock_insertion.tsv": no such file or directory
+   make signoff exit 2
+
+The rule now makes the folder (commit ``617d275``), and ``make clock-insertion`` run again in the
+same clone gave the figures below and ``clock insertion met``.
+
 Across the hierarchy
 --------------------
 
-On the layout of run 32:
+On the layout of run 32, and the same again in the clean checkout's ``make signoff``:
 
 ================================ =================================================== ==================
 Check                            Figure                                              Limit
@@ -169,6 +191,8 @@ Check                            Figure                                         
 ``make check-floorplan``         tile 51.8% of the core, top 56.4% of the strips     52%, 58%
 ``make check-scan``              10 of 10 chains (core 14,628 and 14,644 flops,       every chain
                                  AXI 90)
+``make check-halt``              485 halt events over 253 codewords, at most 3        3 cycles
+                                 cycles (clean checkout only)
 ================================ =================================================== ==================
 
 Worst paths of ``make flat-timing`` (reports in ``build/checks/flat_MODE_CORNER.rpt``):

@@ -43,10 +43,12 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 31  top      ECO for slew                   ECO           \+85.5  0      10.3  ..        0     4708    32075
 32  top      ECO for slew                   final         \+69.2  0      10.4  ..        0     4708    32075
 33  top      whole sign-off, second         sign-off      \+68.3  0      7.7   ..        0     4712    32075
+34  tile     make signoff, clean checkout   sign-off      \+33.3  0      11.4  ..        0     5246    31574
+35  top      make signoff, clean checkout   sign-off      \+68.3  0      7.7   ..        0     4712    32075
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
 ``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 17 in
 ``03-back-end.rst``, runs 18 on in ``05-full-pass.rst``. Sign-off hold is the worst over the corners
-(FF); DRC is the router's count, and the sign-off deck's count in rows 11, 24, 25 and 33. Run 18 was also
+(FF); DRC is the router's count, and the sign-off deck's count in rows 11 and 24 on. Run 18 was also
 routed to see its cost (setup +10.9 ps, 34,543 cells) and then replaced by run 19.

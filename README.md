@@ -12,15 +12,15 @@ the output unpermute and an AXI4-Lite register bank. The block is built on ASAP7
 
 ## Status
 
-Both levels pass their whole sign-off runs: the tile in run 24 and the top in run 33 of
-`runs/table.rst` (`SIGNOFF PASS kiosk_tile`, `SIGNOFF PASS kiosk_top`), in both modes at SS, TT
-and FF. The top's run takes the sixteen tiles as hardened blocks and checked that the tile's own
-whole run judged the same GDS. The project's own checks across the hierarchy meet their limits
-(table below). Still open:
+Both levels pass their whole sign-off runs in both modes at SS, TT and FF (`SIGNOFF PASS
+kiosk_tile`, `SIGNOFF PASS kiosk_top`): first stage by stage (runs 24 and 33 of `runs/table.rst`),
+then again in `make signoff` from a clean checkout (runs 34 and 35), which rebuilt both levels to
+the same final DEF, netlist and GDS bytes. The top's run takes the sixteen tiles as hardened blocks
+and checked that the tile's own whole run judged the same GDS. The project's own checks across the
+hierarchy meet their limits (table below); in that `make signoff` the clock insertion check failed
+for want of its output folder, which the Makefile now makes, and it met its limits when run again.
+Still open:
 
-- `make signoff`, which rebuilds both levels from a clean checkout and runs all of the above in one
-  command, has not been run in one piece. The runs above were made stage by stage on the same
-  committed files; the last rebuild from routing gave the same final DEF, netlist and GDS bytes.
 - The release run (`signoff run --release`) has not been made.
 - Thin margins: hold at FF is +7.7 ps at the top against 8 ps of uncertainty already taken, and the
   flat core skew is 88.2 ps against 100.
@@ -42,7 +42,7 @@ or a failing test. None was made since.
 | Port skew at the top (sign-off) | 50 ps | 30.6 ps at SS | run 33 |
 | SLVT share | at most 25% | 0% at both levels | `make vt-mix` |
 | Static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.203%, top 0.637% | runs 24, 33 |
-| Halt latency | 3 cycles | at most 3 cycles over 485 events, every tile | `make check-halt` |
+| Halt latency | 3 cycles | at most 3 cycles over 485 events, every tile | `make check-halt` in `make signoff` |
 | Scan chains | every chain shifts | 10 of 10 | `make check-scan` |
 | DRC, LVS | stock block's classes only | both pass at both levels | runs 24, 33 |
 | Mutants caught | 85% and 70% | tile 90% and 75%, top 90% and 85% | runs 24, 33 |
@@ -52,9 +52,8 @@ or a failing test. None was made since.
 
 Run numbers refer to `runs/table.rst`, whose records (`runs/05-full-pass.rst` for runs 18 on) give
 the report lines. The figures come from the layout of runs 26 to 32 and the sign-off runs 24 and
-33, made at commits `a0822df` to `ab32ced`; commit `df02aa5` rebuilt both levels from routing to
-the same bytes. `make check-halt` ran on the frozen RTL in the earlier
-round (`runs/04-scan-and-halt.rst`) and was not repeated; its inputs have not changed.
+33, made at commits `a0822df` to `ab32ced`, and from `make signoff` at commit `cb6808a` (runs 34
+and 35 and the halt latency), which gave the same figures.
 
 ## Layout of the repository
 
@@ -83,7 +82,8 @@ early sign-off of both levels. `make tile top` builds both levels, and
 a stage is rebuilt only when the content of its inputs changes. `make all` builds both levels
 to GDS, and `make signoff` rebuilds them and runs the sign-off command on both levels and the
 project's own checks across the hierarchy (clock insertion, flat timing, SLVT share, scan shift and
-halt latency).
+halt latency). The recorded layouts were built with `THREADS=8`, which pins the layout's threads;
+`SIGNOFF_JOBS` gives the sign-off runs more jobs, as in `make signoff THREADS=8 SIGNOFF_JOBS=11`.
 
 ## Tools needed
 
