@@ -313,7 +313,9 @@ def check_chains(design, masters, settings, check):
                     check.require(unescape(pin) == f"scan_in[{port}]", f"chain {port} starts at {unescape(pin)}")
                     break
                 if inst in scan_flops:
-                    check.require(inst not in covered, f"{unescape(inst)} sits on two chains")
+                    if inst in covered:
+                        check.require(False, f"{unescape(inst)} sits on two chains")
+                        break
                     covered.add(inst)
                     flops += 1
                     term = (inst, "SI")

@@ -60,6 +60,9 @@ def main():
     parser.add_argument("--out", required=True, help="table of every flop's latency")
     args = parser.parse_args()
 
+    # a table left by an earlier run would pass for this one if the timer wrote none
+    if os.path.exists(args.out):
+        os.remove(args.out)
     with tempfile.TemporaryDirectory() as scratch:
         script = os.path.join(scratch, "dump.tcl")
         with open(script, "w") as file:
