@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 BUILD ?= build
 
 empty :=
@@ -104,7 +104,7 @@ $(BUILD)/$(1)/global_place.hash: $(BUILD)/$(1)/scan.odb flow/global_place.tcl fl
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash
 	$(call layout,$(1),global_place)
 
-$(BUILD)/$(1)/detail_place.hash: $(BUILD)/$(1)/global_place.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/detail_place.hash: $(BUILD)/$(1)/global_place.odb flow/detail_place.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
 	$$(call stamp,--section flow/$(1).tcl:placement)
 $(BUILD)/$(1)/detail_place.odb: $(BUILD)/$(1)/detail_place.hash
 	$(call layout,$(1),detail_place)

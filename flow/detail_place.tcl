@@ -6,8 +6,14 @@ if {$KEEP_PORT_BUFFERS} {
   set_opt_config -keep_port_buffers 1
 }
 
+# spares go in before legalization, and stay where it puts them
+source flow/spares.tcl
 estimate_parasitics -placement
 detailed_placement
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
 improve_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN

@@ -27,6 +27,12 @@ set PLACE_DENSITY 0.60
 set PLACED_UTILIZATION_LIMIT 70
 set SETUP_SLACK_MARGIN 0
 set ROUTING_LAYER_ADJUSTMENT 0.25
+# spares: about 1.5% of the logic, in clusters of one cell of each kind and the rest by the logic's mix
+set SPARE_SHARE 1.5
+set SPARE_CLUSTER_SIZE 12
+set SPARE_TIE_CELL TIELOx1_ASAP7_75t_R
+set SPARE_CELLS {inv INVx2_ASAP7_75t_R buf BUFx4_ASAP7_75t_R nand NAND2x1_ASAP7_75t_R nor NOR2x1_ASAP7_75t_R
+  aoi AOI22x1_ASAP7_75t_R oai OAI22x1_ASAP7_75t_R mux AO22x1_ASAP7_75t_R}
 set KEEP_PORT_BUFFERS 0
 
 # clock tree
