@@ -201,13 +201,19 @@ clock-insertion: $(FLAT_INPUTS) signoff/clock_insertion.py
 	@mkdir -p $(BUILD)/checks
 	python3 signoff/clock_insertion.py --timer "$(LAYOUT)" --libs "$(call corner_libs,SS)" \
 	  --out $(BUILD)/checks/clock_insertion.tsv
+# a fault test can take one mode and corner, and a folder of its own
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_CHECKS ?= $(BUILD)/checks
 flat-timing: $(FLAT_INPUTS) signoff/flat_timing.tcl
-	@mkdir -p $(BUILD)/checks
-	@status=0; for mode in func shift; do for corner in SS FF; do \
+	@mkdir -p $(FLAT_CHECKS)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_CHECKS)/flat_$${mode}_$$corner.log; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIB_FILES="$$(case $$corner in SS) echo "$(call corner_libs,SS)";; \
-	  FF) echo "$(call corner_libs,FF)";; esac)" FLAT_REPORT=$(BUILD)/checks/flat_$${mode}_$$corner.rpt \
-	  $(LAYOUT) signoff/flat_timing.tcl > $(BUILD)/checks/flat_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep "^flat timing" $(BUILD)/checks/flat_$${mode}_$$corner.log || tail -5 $(BUILD)/checks/flat_$${mode}_$$corner.log; \
+	  FF) echo "$(call corner_libs,FF)";; esac)" FLAT_REPORT=$(FLAT_CHECKS)/flat_$${mode}_$$corner.rpt \
+	  $(LAYOUT) signoff/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -q "^flat timing $$mode $$corner: setup" $$log || status=1; \
+	  grep "^flat timing" $$log || tail -5 $$log; \
 	done; done; exit $$status
 vt-mix: $(BUILD)/kiosk_tile/final.def $(BUILD)/kiosk_top/final.def
 	python3 signoff/vt_mix.py $^

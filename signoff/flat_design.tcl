@@ -1,4 +1,6 @@
 # both levels flat at one corner: the final netlists, the top's and every tile copy's parasitics, and a mode's constraints
+set_thread_count $::env(THREADS)
+
 foreach lib $::env(FLAT_LIB_FILES) {
   read_liberty $lib
 }
