@@ -36,3 +36,18 @@ input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# the constraint check on the placed database; -o keeps make from redoing the layout after the constraints change
+[[fault]]
+name = "unmatched_port"
+build = "echo 'set_false_path -from [get_ports no_such_port]' >> constraints/kiosk_tile/func.sdc"
+command = "make THREADS=2 -o build/kiosk_tile/global_place.odb ci-tile"
+says = "FAULT constraint matches nothing: get_ports no_such_port"
+needs = ["build/kiosk_tile/global_place.odb", "build/kiosk_tile/global_place.def", "build/kiosk_tile/synth.v"]
+
+[[fault]]
+name = "scan_out_unconstrained"
+build = "sed -i '/set_output_delay.*scan_out/d' constraints/kiosk_tile/func.sdc"
+command = "make THREADS=2 -o build/kiosk_tile/global_place.odb ci-tile"
+says = "FAULT unconstrained: scan_out[0]"
+needs = ["build/kiosk_tile/global_place.odb", "build/kiosk_tile/global_place.def", "build/kiosk_tile/synth.v"]

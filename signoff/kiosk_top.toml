@@ -110,3 +110,11 @@ load_ff = 4.0
 [[timing.offset]]
 name = ["u_clock_div.divider_q$_DFF_P_"]
 reason = "the clock divider register is clocked about 150 ps ahead of the core flops so that the AXI clock it makes lands with them; its axi_phase input path meets setup and hold against the early clock at every corner"
+
+# flat timing across both levels, with the LLR input budget far over the specification's
+[[fault]]
+name = "late_llr_input"
+build = "sed -i 's/-max 450 [$]llr_inputs/-max 990 $llr_inputs/' constraints/kiosk_top/func.sdc"
+command = "make THREADS=4 flat-timing FLAT_MODES=func FLAT_CORNERS=SS -o build/kiosk_tile/final.odb -o build/kiosk_top/final.odb"
+says = "flat timing func SS: missed"
+needs = ["build/kiosk_tile/final.v", "build/kiosk_tile/final.spef", "build/kiosk_top/final.v", "build/kiosk_top/final.spef"]
