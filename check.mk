@@ -1,23 +1,48 @@
 # continuous integration: model, bench, tile flow through global placement, early sign-off
+# The parts run side by side (make -j in .ci/run), so each sign-off run has a share of the cores and
+# writes to a log of its own, printed whole if it fails. The layout keeps THREADS.
 CHECK_OUT := $(BUILD)/check
+CHECK_TOP_JOBS ?= 10
+CHECK_TILE_JOBS ?= 2
+CHECK_EARLY_JOBS ?= 2
 
-.PHONY: check check-model check-four-state check-bench check-flow check-early
+.PHONY: check check-model check-four-state check-bench check-bench-top check-bench-tile
+.PHONY: check-flow check-early check-early-tile check-early-top
 check: check-model check-four-state check-bench check-flow check-early
 
 check-model:
-	python3 -m pytest -q tests
-	python3 model/gen_tables.py --check
+	@mkdir -p $(CHECK_OUT)
+	{ python3 -m pytest -q tests && python3 model/gen_tables.py --check; } > $(CHECK_OUT)/model.log 2>&1 \
+	  || { cat $(CHECK_OUT)/model.log; false; }
 
 # the tile is tested where it stands, through the top's bench
-check-bench:
-	signoff run signoff/kiosk_top.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/kiosk_top
-	signoff run signoff/kiosk_tile.toml --only lock,design,bench --out $(CHECK_OUT)/kiosk_tile
+check-bench: check-bench-top check-bench-tile
+check-bench-top:
+	@mkdir -p $(CHECK_OUT)
+	signoff run signoff/kiosk_top.toml --only lock,design,bench,coverage,mutants -j $(CHECK_TOP_JOBS) \
+	  --out $(CHECK_OUT)/kiosk_top > $(CHECK_OUT)/kiosk_top.log 2>&1 || { cat $(CHECK_OUT)/kiosk_top.log; false; }
+	tail -1 $(CHECK_OUT)/kiosk_top.log
+check-bench-tile:
+	@mkdir -p $(CHECK_OUT)
+	signoff run signoff/kiosk_tile.toml --only lock,design,bench -j $(CHECK_TILE_JOBS) \
+	  --out $(CHECK_OUT)/kiosk_tile > $(CHECK_OUT)/kiosk_tile.log 2>&1 || { cat $(CHECK_OUT)/kiosk_tile.log; false; }
+	tail -1 $(CHECK_OUT)/kiosk_tile.log
 
 check-flow: ci-tile equivalence-tile
 
-check-early: $(BUILD)/kiosk_tile/global_place.odb $(BUILD)/kiosk_top/synth.v
-	signoff run signoff/kiosk_tile.toml --early $(BUILD)/kiosk_tile/global_place.def --out $(CHECK_OUT)/kiosk_tile.early
-	signoff run signoff/kiosk_top.toml --early $(BUILD)/kiosk_top/synth.v --out $(CHECK_OUT)/kiosk_top.early
+check-early: check-early-tile check-early-top
+check-early-tile: $(BUILD)/kiosk_tile/global_place.odb
+	@mkdir -p $(CHECK_OUT)
+	signoff run signoff/kiosk_tile.toml --early $(BUILD)/kiosk_tile/global_place.def -j $(CHECK_EARLY_JOBS) \
+	  --out $(CHECK_OUT)/kiosk_tile.early > $(CHECK_OUT)/kiosk_tile.early.log 2>&1 \
+	  || { cat $(CHECK_OUT)/kiosk_tile.early.log; false; }
+	tail -1 $(CHECK_OUT)/kiosk_tile.early.log
+check-early-top: $(BUILD)/kiosk_top/synth.v
+	@mkdir -p $(CHECK_OUT)
+	signoff run signoff/kiosk_top.toml --early $(BUILD)/kiosk_top/synth.v -j $(CHECK_EARLY_JOBS) \
+	  --out $(CHECK_OUT)/kiosk_top.early > $(CHECK_OUT)/kiosk_top.early.log 2>&1 \
+	  || { cat $(CHECK_OUT)/kiosk_top.early.log; false; }
+	tail -1 $(CHECK_OUT)/kiosk_top.early.log
 
 # four-state runs: no control output may be unknown after reset, which the bench checks at every port
 check-four-state:
