@@ -233,3 +233,4 @@ signoff: tile top
 	exit $$status
 include check.mk
 include tests/scan.mk
+include views.mk

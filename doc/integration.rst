@@ -9,21 +9,32 @@ document.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean checkout.
+``make views`` builds the hand-off views of both levels from the routed layouts into ``build/views/``,
+reads each one back, and lists every file in ``manifest.tsv`` with its kind, level, corner or mode, size
+and SHA-256. ``LEVEL`` stands for ``kiosk_tile`` or ``kiosk_top``, and the views name no file outside
+the folder.
 
-=================== ================================================================
-View                Contents
-=================== ================================================================
-GDS                 ``kiosk_tile`` and ``kiosk_top``, merged with the standard cells
-LEF                 abstract of each level, pins and obstructions up to its top routing layer
-Liberty             each level at SS and FF (and TT), written one corner to a session
-Netlist             final Verilog of each level
-SPEF                extracted parasitics of each level at each corner
-SDC                 the constraints of each mode, as used for sign-off
-=================== ================================================================
+=========== ======================================= ==================================================
+View        Files                                   Contents
+=========== ======================================= ==================================================
+GDS         ``kiosk_tile.gds``, ``kiosk_top.gds``   each level merged with the standard cells, the top
+                                                    with the tile's layout
+LEF         ``kiosk_tile.lef``, ``kiosk_top.lef``   abstract of each level, with ``VDD`` and ``VSS``
+                                                    on M6 in the tile and on M9 at the top
+Liberty     ``LEVEL_SS.lib``, ``_TT``, ``_FF``      timing model of each level at each corner, the
+                                                    top's over the tile views of the same corner
+Netlist     ``LEVEL.v``                             final Verilog, without tap, fill and decap cells
+SPEF        ``LEVEL_SS.spef``, ``_TT``, ``_FF``     extracted parasitics at each sign-off corner
+SDC         ``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` the sign-off constraints of each mode as the timer
+                                                    resolved them, clocks propagated
+=========== ======================================= ==================================================
 
-The Liberty views are written from constraints without a driving cell on the clock port, so that
-the clock port's driver is not counted twice at the next level.
+Each Liberty view is written in a session with its corner alone, from constraints without
+``set_driving_cell``, because the timing model would otherwise count the clock port's driver into
+every arc. The kit has one set of extraction rules, so the three SPEF files of a level differ only in
+rounding. In the SDC views the port delays refer to the register clock pin nearest the mean clock
+arrival at SS and FF (``-reference_pin``), and the driving cells name no library, so that each file
+loads on its netlist with the Liberty of any corner.
 
 Clocking
 --------

@@ -15,7 +15,8 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"{def_file} has no cell {top}")
+    print(f"{def_file} has no cell {top}")
+    sys.exit(1)
 
 # the cells' abstracts give way to their layouts
 for cell in layout.each_cell():
@@ -39,7 +40,8 @@ for cell in layout.top_cells():
         cell.prune_cell()
 
 if missing:
-    sys.exit(f"cells without a layout: {' '.join(sorted(missing)[:20])}")
+    print(f"cells without a layout: {' '.join(sorted(missing)[:20])}")
+    sys.exit(1)
 # no time stamps, so that a rebuild from the same database gives the same file
 save_options = pya.SaveLayoutOptions()
 save_options.gds2_write_timestamps = False

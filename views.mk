@@ -1,0 +1,109 @@
+# hand-off views of both levels for chip integration
+VIEWS ?= $(BUILD)/views
+HANDOFF ?= $(BUILD)/handoff
+VIEW_LEVELS := kiosk_tile kiosk_top
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+
+# the layer on which the next level's grid meets each level's supply pins
+kiosk_tile_SUPPLY_LAYER := M6
+kiosk_top_SUPPLY_LAYER := M9
+
+# manifest rows: file, kind, level, corner or mode
+view_rows := $(foreach level,$(VIEW_LEVELS),$(level).gds:gds:$(level):- $(level).lef:lef:$(level):- \
+  $(level).v:netlist:$(level):- \
+  $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib:liberty:$(level):$(corner)) \
+  $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).spef:spef:$(level):$(corner)) \
+  $(foreach mode,$(VIEW_MODES),$(level)_$(mode).sdc:sdc:$(level):$(mode)))
+VIEW_FILES := $(addprefix $(VIEWS)/,$(foreach row,$(view_rows),$(firstword $(subst :, ,$(row)))))
+
+# tile views of one corner, for the top's sessions
+corner_macro_libs = $(if $(filter kiosk_top,$(1)),$(BUILD)/kiosk_tile/kiosk_tile_$(2).lib)
+
+# one layout session of the hand-off script; arguments: level, settings, log name
+handoff = mkdir -p $(VIEWS) $(HANDOFF) && LEVEL=$(1) RESULTS=$(BUILD)/$(1) VIEWS=$(VIEWS) \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" $(2) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$(3).log 2>&1 \
+  || { tail -20 $(HANDOFF)/$(3).log; false; }
+one_corner = CORNER=$(2) LIB_FILES="$(call corner_libs,$(2))" MACRO_LIBS="$(call corner_macro_libs,$(1),$(2))" \
+  FAST_LIB_FILES= FAST_MACRO_LIBS=
+slow_and_fast = LIB_FILES="$(call corner_libs,SS)" MACRO_LIBS="$(call corner_macro_libs,$(1),SS)" \
+  FAST_LIB_FILES="$(call corner_libs,FF)" FAST_MACRO_LIBS="$(call corner_macro_libs,$(1),FF)"
+
+.PHONY: views check-views
+views: $(VIEWS)/manifest.tsv
+check-views: $(HANDOFF)/views.checked
+
+define view_rules
+$(VIEWS)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $$< $$@
+$(VIEWS)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $(VIEWS)
+	cp $$< $$@
+
+# the final stage's parasitics serve the slow corner
+$(VIEWS)/$(1)_SS.spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $(VIEWS)
+	cp $$< $$@
+$(VIEWS)/$(1)_%.spef: $(BUILD)/$(1)/final.odb $$($(1)_MACRO_LEFS) flow/handoff.tcl
+	$$(call handoff,$(1),VIEW=spef $$(call one_corner,$(1),$$*),$(1)_spef_$$*)
+
+$(VIEWS)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb constraints/$(1)/%.sdc $$($(1)_MACRO_LEFS) \
+    $$(call corner_macro_libs,$(1),SS) $$(call corner_macro_libs,$(1),FF) flow/handoff.tcl
+	$$(call handoff,$(1),VIEW=sdc MODE=$$* $$(call slow_and_fast,$(1)),$(1)_sdc_$$*)
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
+
+# the tile's abstract and timing views as the top was built with them
+$(VIEWS)/kiosk_tile.lef: $(BUILD)/kiosk_tile/kiosk_tile.lef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/kiosk_tile_%.lib: $(BUILD)/kiosk_tile/kiosk_tile_%.lib
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# the top's abstract, and its timing with the tile views of the same corner
+$(HANDOFF)/kiosk_top.sdc: constraints/kiosk_top/func.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+$(VIEWS)/kiosk_top.lef: $(BUILD)/kiosk_top/final.odb $(kiosk_top_MACRO_LEFS) flow/handoff.tcl
+	$(call handoff,kiosk_top,VIEW=lef $(call one_corner,kiosk_top,SS),kiosk_top_lef)
+$(VIEWS)/kiosk_top_%.lib: $(BUILD)/kiosk_top/final.odb $(HANDOFF)/kiosk_top.sdc $(kiosk_top_MACRO_LEFS) \
+    $(BUILD)/kiosk_tile/kiosk_tile_%.lib flow/handoff.tcl
+	$(call handoff,kiosk_top,VIEW=lib VIEW_SDC=$(HANDOFF)/kiosk_top.sdc $(call one_corner,kiosk_top,$*),kiosk_top_lib_$*)
+
+# every view read back: abstracts and Liberty at each corner, each SDC on its netlist alone, GDS top cells
+view_check = VIEWS=$(VIEWS) SUPPLY_LAYERS="$(foreach level,$(VIEW_LEVELS),$(level) $($(level)_SUPPLY_LAYER))" \
+  $(1) $(LAYOUT) flow/check_views.tcl > $(HANDOFF)/check_$(2).log 2>&1 || { tail -20 $(HANDOFF)/check_$(2).log; false; }
+define check_corner
+	CHECK=liberty CORNER=$(1) LIB_FILES="$(call corner_libs,$(1))" MACRO_LEFS="$(VIEWS)/kiosk_tile.lef $(VIEWS)/kiosk_top.lef" \
+	  MACRO_LIBS="$(foreach level,$(VIEW_LEVELS),$(VIEWS)/$(level)_$(1).lib)" $(call view_check,,liberty_$(1))
+	$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(call check_sdc,$(level),$(mode),$(1))))
+
+endef
+define check_sdc
+	CHECK=sdc LEVEL=$(1) MODE=$(2) CORNER=$(3) LIB_FILES="$(call corner_libs,$(3))" \
+	  MACRO_LEFS="$(if $(filter kiosk_top,$(1)),$(VIEWS)/kiosk_tile.lef)" \
+	  MACRO_LIBS="$(if $(filter kiosk_top,$(1)),$(VIEWS)/kiosk_tile_$(3).lib)" $(call view_check,,sdc_$(1)_$(2)_$(3))
+
+endef
+define check_gds
+	klayout -zz -r flow/check_gds.py -rd gds=$(VIEWS)/$(1).gds -rd top=$(1) > $(HANDOFF)/check_gds_$(1).log 2>&1 \
+	  || { tail -5 $(HANDOFF)/check_gds_$(1).log; false; }
+
+endef
+$(HANDOFF)/views.checked: $(VIEW_FILES) flow/check_views.tcl flow/check_gds.py
+	@mkdir -p $(@D)
+	$(foreach corner,$(VIEW_CORNERS),$(call check_corner,$(corner)))
+	$(foreach level,$(VIEW_LEVELS),$(call check_gds,$(level)))
+	cat $(HANDOFF)/check_*.log | grep '^views:'
+	touch $@
+
+$(VIEWS)/manifest.tsv: $(HANDOFF)/views.checked
+	@printf 'file\tkind\tlevel\tcorner_or_mode\tbytes\tsha256\n' > $@.part
+	@for row in $(view_rows); do \
+	  set -- $$(echo $$row | tr : ' '); \
+	  printf '%s\t%s\t%s\t%s\t%s\t%s\n' $$1 $$2 $$3 $$4 $$(stat -c %s $(VIEWS)/$$1) $$(sha256sum $(VIEWS)/$$1 | cut -d' ' -f1); \
+	done >> $@.part
+	@mv $@.part $@
+	@cut -f1-5 $@ | column -t
