@@ -126,8 +126,30 @@ while {[llength $pins] > 0 && $rounds < $ECO_ROUNDS} {
   set pins [pins_within_margin]
   puts "round $rounds: [llength $pins] pins within the margin"
 }
+
+# hold at both corners, timed as the final stage times it
+# The port budgets count from a register picked by the mean clock arrival, which moves once the wires
+# are extracted, so the constraints are read again before the hold paths are judged.
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set hold_before [worst_slack -min]
+if {$hold_before < $ECO_HOLD_MARGIN} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+set hold_after [worst_slack -min]
+puts [format "hold: %.1f ps before, %.1f ps after" $hold_before $hold_after]
+
 check_placement -verbose
 set violations [router_markers $results/eco_drc.rpt]
 
 save_stage eco
-stage_summary eco "router violations $violations, pins within the margin [llength $before] before and [llength $pins] after"
+stage_summary eco [format "router violations %d, pins within the margin %d before and %d after, hold %.1f ps before" \
+  $violations [llength $before] [llength $pins] $hold_before]

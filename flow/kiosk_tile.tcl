@@ -56,6 +56,8 @@ set ROUTE_SETUP_MARGIN 5
 # the routed tile meets its limits with sign-off as read
 set ECO_LIMIT_MARGIN 0
 set ECO_ROUNDS 3
+# the tile's hold is left as routed, since any change to it rebuilds the top from new views
+set ECO_HOLD_MARGIN 0
 set ECO_BUFFER BUFx6f_ASAP7_75t_R
 # each threshold flavour fills beside its own cells
 set FILL_CELLS {}

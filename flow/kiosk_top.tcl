@@ -81,6 +81,9 @@ set ROUTE_SETUP_MARGIN 10
 # pins within 25% of the slew limit on the routed design are mended by the ECO stage
 set ECO_LIMIT_MARGIN 25
 set ECO_ROUNDS 3
+# sign-off read the routed top's hold at FF 2.5 ps below the flow's, on input paths into the gated
+# LLR store branches, so the ECO stage mends hold up to this margin with the wires extracted
+set ECO_HOLD_MARGIN 13
 set ECO_BUFFER BUFx6f_ASAP7_75t_R
 # each threshold flavour fills beside its own cells
 set FILL_CELLS {}
