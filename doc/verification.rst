@@ -40,28 +40,92 @@ output is unknown after reset has its full meaning.
 Mutants and coverage
 --------------------
 
-The sign-off mutant check (run ``mutants_b`` of the top configuration, at commit ``76b8184``)
-caught 27 of 30 mutants and 17 of 20 control mutants, against bars of 26 and 14. Six mutants
-survive. Each is argued below to change no output, but the proof that would show it did not run,
-because the design is too large for it, so they stand as survivors.
+The sign-off mutant check is run on two draws, the default one and the one given by ``--seed 2``.
+At the tile level the mutants are placed in ``dut.g_tile[0].u_tile`` and judged through the top's
+bench. The bars are 26 of 30 mutants over all modules and 14 of 20 control mutants.
 
-======================================================== ============================================================
-Survivor                                                 Reason it is not seen
-======================================================== ============================================================
-tile 11 ``st_done`` stuck at 1                           every tile runs the same commands in lockstep, so the top's
-                                                         reading of tile 11's flag never differs when it is used
-``tile_reset_q`` stuck at 0                              all that the tile reset sets is written again by the next
-                                                         LOAD, METRIC or READ before it is read
-tile 15 flip-count enable widened                        the flip input is zero outside bit flipping
-store ``beat_q[1]`` stuck at 0 in the dropping branch    the beat count is 0 whenever beats are dropped
-tile 14 flip count 0, 1, 3, 3                            only the high bit is read, and it is the same at every count
-tile 8 second minimum not reset at group 0               matters only when all 15 edges of a check are at magnitude
-                                                         15, which no vector reaches
-======================================================== ============================================================
+======= ===== ============ ============ ===========
+Draw    Level All          Control      Run
+======= ===== ============ ============ ===========
+default top   27 of 30     17 of 20     ``top_s1``
+2       top   28 of 30     19 of 20     ``top_s2``
+2       tile  30 of 30     17 of 20     ``tile_s2``
+======= ===== ============ ============ ===========
 
-Coverage over all runs is 99.2% of lines and 98.6% of branches (bars 90%). Four branches are not
-reached: ``kiosk_axil_regs.sv`` line 113 and ``kiosk_control.sv`` lines 163, 179 (a default case
-item) and 354.
+Each run is ``signoff run`` on the level's configuration with ``-j 4``, ``--only bench,mutants``
+and ``--seed 2`` for the second draw, and ``--only bench,coverage,mutants`` for ``top_s1``. Before
+the records below were added, the second draw caught 23 of 30 and 13 of 20 at the top, below both
+bars, and 30 of 30 and 14 of 20 at the tile.
+
+Most mutants of the second draw lie in one tile copy. The output carries only the winner's result,
+so a fault in one tile is seen only on a codeword whose outcome that tile's own result decides. The
+bench keeps to the top's ports and registers and cannot read a tile's status, so each such fault is
+answered by a record of ``faults.hex`` (run ``tiles``) on which the faulty tile's result changes the
+output. ``model/gen_cases.py`` finds the records with a fault model of one tile (``TileFault``),
+which follows the RTL cycle by cycle for these faults. Where no pool codeword reaches the corner,
+one to three channel LLRs of a pool codeword are changed.
+
+====== ==== ========= ===========================================================================
+Record Tile Mutant    Checked behaviour
+====== ==== ========= ===========================================================================
+15     14   top 8     a flip count changes only when its bit flips (block 4, lane 7)
+16     10   top 100   the same on block 15, lane 15
+17     14   top 91    a bit flipped once is reseeded with its channel magnitude, not magnitude 1
+18     8    top 94    the same on another tile and block
+19     14   top 106   the same for a count that would step from 0 to 2
+20     0    tile 92   a bit flipped twice or more is reseeded with magnitude 1
+21     0    tile 110  the same for a count that would not pass 1
+22     0    tile 108  the load clears the flip count to 0
+23     13   top 109   a low bit with exactly its first two checks unsatisfied flips
+24     12   top 18    the read pass subtracts the old message with its own sign (check 11, diagonal 1)
+25     6    top 25    the same on check 9, diagonal 2
+26     0    top 28    a write of groups 1 to 4 on diagonal 2 takes nothing from group 0's rotation
+27     5    top 90    a tile that converges at layer 15, group 1 writes no further group
+28     5    top 24    the reseed of slot 1 takes only its own flip count
+====== ==== ========= ===========================================================================
+
+Each record was seen to fail on its mutant, both in the sign-off's mutated netlist and with the
+same change written into a copy of the RTL, and to pass on the RTL. The tile mutants' numbers are
+those of the second draw.
+
+The survivors of both draws follow. Those marked as equivalent change no output under any input,
+by the reason given, but the proof did not run because the design is too large for it.
+
+======= ===== ====================================================== ==========================================================
+Draw    Level Survivor                                               Reason it is not seen
+======= ===== ====================================================== ==========================================================
+default top   tile 11 ``st_done`` stuck at 1                         every tile runs the same commands in lockstep, so the
+                                                                     top's reading of tile 11's flag never differs when it is
+                                                                     used (equivalent)
+default top   ``tile_reset_q`` stuck at 0                            all that the tile reset sets is written again by the next
+                                                                     LOAD, METRIC or READ before it is read (equivalent)
+default top   tile 15 flip-count enable widened                      the flip input is zero outside bit flipping (equivalent)
+default top   store ``beat_q[1]`` stuck at 0 in the dropping branch  the beat count is 0 whenever beats are dropped
+                                                                     (equivalent)
+default top   tile 14 flip count 0, 1, 3, 3                          only the high bit is read, and it is the same at every
+                                                                     count (equivalent)
+default top   tile 8 second minimum not reset at group 0             matters only when all 15 edges of a check are at magnitude
+                                                                     15, which no vector reaches
+2       top   tile 12 flip-count enable on every posterior write     the flip input is zero outside bit flipping, and the load
+              (16)                                                   clears the count on every beat in either case (equivalent)
+2       top   tile 4 metric busy set by a read command (20)          the tile then sums the next codeword's load beats into its
+                                                                     metric, but the next METRIC command restarts the sum and
+                                                                     the top reads metrics only after the guard that follows
+                                                                     that command (equivalent)
+2       top   winner register loaded in every cycle (101)            after the comparison the tiles are halted and their status
+                                                                     holds until the next LOAD, which clears the register, and
+                                                                     where no tile is eligible the comparison gives the cleared
+                                                                     values (equivalent)
+2       tile  block 12 flip count of lane 10 never counts (102)      needs that bit of tile 0 to flip twice before tile 0 is
+                                                                     chosen for min-sum; no pool codeword, and no change of up
+                                                                     to three LLRs tried, reaches it
+2       tile  block 12 flip count of lane 15 stays 0 (107)           as above
+2       tile  lane 6 second minimum not reset at group 0 (106)       as the default draw's tile 8 survivor
+======= ===== ====================================================== ==========================================================
+
+Coverage over all runs (run ``top_s1``) is 99.2% of lines and 98.6% of branches (bars 90%). Four
+branches are not reached: ``kiosk_axil_regs.sv`` line 113 and ``kiosk_control.sv`` lines 163, 179
+(a default case item) and 354.
 
 Project checks
 --------------

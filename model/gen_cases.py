@@ -196,7 +196,16 @@ class TileFault(model.Decoder):
     group's edge sign for one check and diagonal; position: one check reports a minimum on
     diagonal 2 as diagonal 0; sort: one check sorts each group without comparing its first two
     edges; second: one check forgets the second minimum of earlier groups; buffer: one edge of one
-    check has magnitude bits forced high in the posterior update."""
+    check has magnitude bits forced high in the posterior update.
+
+    The next kinds are exact to the cycle. counter: the flip counter of one bit steps by a wrong
+    rule at every enabled step; majority: one lane of one slot ignores the pair of its first two
+    checks in the flip rule (bit flipping); subtract: the read pass of one check and diagonal takes
+    the old message with a stuck or inverted sign when it compares signs; seed_or: the reseed of
+    slot 1 at one lane also takes the flip count of block 13; write_or: the write pass of diagonal 2
+    ORs the magnitude bit 0 of one check into one lane whatever the group; no_stop: the tile writes
+    on after its syndrome is zero; stale_second: one lane starts each layer's second minimum from
+    the one left by the layer before."""
 
     def __init__(self, tile, kind, rule=None, bit=0, check=0, diagonal=0, group=0, edge=0, mask=0):
         super().__init__()
@@ -211,6 +220,8 @@ class TileFault(model.Decoder):
         self.mask = mask
         self.counted = None
         self.iterations = 0
+        self.counter = 0
+        self.stale = None
 
     def describe(self):
         if self.kind == "count":
@@ -219,11 +230,57 @@ class TileFault(model.Decoder):
             return f"tile {self.tile} check {self.check} diagonal {self.diagonal}: {self.kind}"
         if self.kind == "buffer":
             return f"tile {self.tile} check {self.check} edge {self.edge}: magnitude or {self.mask}"
+        if self.kind == "counter":
+            return f"tile {self.tile} flip counter of block {self.bit // 16} bit {self.bit % 16}: {self.rule}"
+        if self.kind == "majority":
+            return f"tile {self.tile} slot {self.bit // 16} lane {self.bit % 16}: majority without the first pair"
+        if self.kind == "subtract":
+            return f"tile {self.tile} check {self.check} diagonal {self.diagonal}: old sign {self.rule}"
+        if self.kind == "seed_or":
+            return f"tile {self.tile} slot 1 lane {self.bit % 16}: reseed also from block {self.bit // 16}"
+        if self.kind == "write_or":
+            return (f"tile {self.tile} diagonal {self.diagonal} lane {self.bit}: magnitude bit 0 or check "
+                    f"{self.check}")
+        if self.kind == "no_stop":
+            return f"tile {self.tile}: no local stop"
         return f"tile {self.tile} check {self.check}: {self.kind}"
 
     def run(self, sign, magnitude, bf_iterations, ms_iterations):
         self.iterations = bf_iterations
+        self.counter = 1 if self.rule == "from_one" else 0
+        self.stale = None
         return super().run(sign, magnitude, bf_iterations, ms_iterations)
+
+    def _flip(self, k, syndrome, unsatisfied, low):
+        flip = super()._flip(k, syndrome, unsatisfied, low)
+        if self.kind == "majority":
+            slot, lane = divmod(self.bit, 16)
+            for c in range(slot, code.COLUMN_BLOCKS, 4):
+                n = 16 * c + lane
+                if not model.STEP_MASK[self.tile, k, n]:
+                    continue
+                rows = {int(check) // 16: int(check) for check in np.nonzero(model.H[:, n])[0]}
+                first, second, third = (syndrome[self.tile, rows[(slot + d) % 4]] for d in range(3))
+                if first and second and not third:
+                    flip[self.tile, n] = False
+        return flip
+
+    def _count(self, flips, flip, k, active):
+        super()._count(flips, flip, k, active)
+        if self.kind != "counter" or not (active[self.tile] and model.STEP_MASK[self.tile, k, self.bit]):
+            return
+        flipped = bool(flip[self.tile, self.bit])
+        count = self.counter
+        if self.rule == "inverted":
+            if not (flipped and count != 3):
+                count = (count + 1) & 3
+        elif self.rule == "toggle":
+            if flipped and count != 3:
+                count = ((count ^ 1) + 1) & 3
+        elif self.rule == "from_one":
+            if flipped and count != 3:
+                count += 1
+        self.counter = count
 
     def _min_sum(self, result, chosen, decision, flips, syndrome, channel_magnitude, ms_iterations):
         if self.kind == "count":
@@ -232,6 +289,10 @@ class TileFault(model.Decoder):
             self.counted = (int(flips[self.tile, self.bit]), count)
             if count is not None:
                 flips[self.tile, self.bit] = count
+        if self.kind == "counter":
+            flips = flips.copy()
+            self.counted = (int(flips[self.tile, self.bit]), self.counter)
+            flips[self.tile, self.bit] = self.counter
         tiles = np.array(chosen)
         faulty = list(chosen).index(self.tile) if self.tile in chosen else None
         i = self.check
@@ -239,6 +300,8 @@ class TileFault(model.Decoder):
         # reseed
         post_sign = decision[tiles].astype(np.uint8)
         post_magnitude = np.where(flips[tiles] >= 2, 1, channel_magnitude[tiles]).astype(np.int64)
+        if faulty is not None and self.kind == "seed_or" and flips[self.tile, self.bit] >= 2:
+            post_magnitude[faulty, 16 * np.arange(1, code.COLUMN_BLOCKS, 4) + self.bit % 16] = 1
         for array in (self.min1, self.min2, self.pos, self.sign_product, self.edge_sign):
             array[tiles] = 0
         tile_decision = decision[tiles]
@@ -269,6 +332,11 @@ class TileFault(model.Decoder):
             p_magnitude = post_magnitude[rows, bits]
             q_sign, q_magnitude = model._combine(p_sign, model._value(p_sign, p_magnitude)
                                                  - model._value(old_sign, old_magnitude))
+            if faulty is not None and self.kind == "subtract":
+                edges = slice(self.diagonal, 15, 3)
+                q_sign[faulty, i, edges], q_magnitude[faulty, i, edges] = subtract_sign_fault(
+                    p_sign[faulty, i, edges], p_magnitude[faulty, i, edges], old_sign[faulty, i, edges],
+                    old_magnitude[faulty, i, edges], self.rule)
             min1 = q_magnitude.min(axis=2)
             pos = q_magnitude.argmin(axis=2)
             masked = q_magnitude.copy()
@@ -279,6 +347,12 @@ class TileFault(model.Decoder):
                     q_magnitude[faulty, i], pair_first=self.kind == "sort", forget_second=self.kind == "second")
             if faulty is not None and self.kind == "position" and pos[faulty, i] % 3 == 2:
                 pos[faulty, i] -= 2
+            if faulty is not None and self.kind == "stale_second":
+                if (q_magnitude[faulty, i] == model.MAGNITUDE_LIMIT).all():
+                    if self.stale is None:
+                        raise ValueError("stale second minimum taken from an earlier codeword")
+                    min2[faulty, i] = self.stale
+                self.stale = int(min2[faulty, i])
             sign_product = (np.bitwise_xor.reduce(q_sign, axis=2)).astype(np.uint8)
             self.min1[tiles, checks] = min1
             self.min2[tiles, checks] = min2
@@ -302,6 +376,12 @@ class TileFault(model.Decoder):
                 active = ~stopped[:, None]
                 new_sign = w_sign[:, :, edges].reshape(len(tiles), -1)
                 new_magnitude = w_magnitude[:, :, edges].reshape(len(tiles), -1)
+                if faulty is not None and self.kind == "write_or" and g > 0:
+                    shift = int(model.SHIFTS[g][self.diagonal])
+                    target = (self.bit - shift) % code.CIRCULANT
+                    new_magnitude = new_magnitude.copy()
+                    new_magnitude[faulty, 3 * target + self.diagonal] |= (
+                        w_magnitude[faulty, self.check, 3 * g + self.diagonal] & 1)
                 old_decision = tile_decision[:, group_bits]
                 changed = (new_sign != old_decision) & active
                 post_sign[:, group_bits] = np.where(active, new_sign, post_sign[:, group_bits])
@@ -320,14 +400,25 @@ class TileFault(model.Decoder):
                             if halt_edge is None:
                                 halt_edge = cycle
                                 result.ms_first_cycle = cycle
-                        stopped[index] = True
+                        stopped[index] = self.kind != "no_stop" or t != self.tile
 
         decision[tiles] = tile_decision
         syndrome[tiles] = tile_syndrome
 
 
+def subtract_sign_fault(a_sign, a_magnitude, b_sign, b_magnitude, rule):
+    # the tile's sign-magnitude difference a - b, with the sign of b taken stuck at 1 or uninverted
+    compared = np.ones_like(b_sign) if rule == "stuck" else b_sign
+    same = a_sign == compared
+    below = a_magnitude < b_magnitude
+    magnitude = np.where(same, np.minimum(a_magnitude + b_magnitude, model.MAGNITUDE_LIMIT),
+                         np.abs(a_magnitude - b_magnitude))
+    return (a_sign ^ (~same & below)).astype(np.uint8), magnitude.astype(np.int64)
+
+
 # Cases found by simulating each fault over the pools: pool, index, change to the channel LLR of
-# the counted bit (sign inverted, new magnitude) or None, bf field, ms field, fault.
+# the counted bit (sign inverted, new magnitude), a list of such changes to given codeword bits, or
+# None, bf field, ms field, fault.
 FAULT_CASES = [
     ("main", 606, None, 2, 4, TileFault(15, "count", rule="high_inverted", bit=16 * 19 + 7)),
     ("minsum", 885, (True, 3), 1, 2, TileFault(15, "count", rule="from_one", bit=16 * 5 + 12)),
@@ -343,6 +434,20 @@ FAULT_CASES = [
     ("minsum", 915, None, 1, 3, TileFault(6, "sort", check=13)),
     ("minsum", 938, None, 1, 3, TileFault(10, "edge_select", check=12, diagonal=2, group=3)),
     ("minsum", 1340, None, 1, 2, TileFault(14, "second", check=0)),
+    ("minsum", 601, (True, 0), 4, 4, TileFault(14, "counter", rule="inverted", bit=16 * 4 + 7)),
+    ("minsum", 755, None, 2, 3, TileFault(10, "counter", rule="inverted", bit=16 * 15 + 15)),
+    ("main", 78, (True, 0), 2, 3, TileFault(14, "counter", rule="from_one", bit=16 * 1 + 11)),
+    ("minsum", 192, (True, 0), 4, 4, TileFault(8, "counter", rule="from_one", bit=16 * 11 + 6)),
+    ("minsum", 196, (True, 0), 1, 4, TileFault(14, "counter", rule="toggle", bit=16 * 18 + 12)),
+    ("minsum", 1306, (True, 2), 2, 4, TileFault(0, "counter", rule="never", bit=16 * 11 + 4)),
+    ("main", 990, (True, 0), 2, 4, TileFault(0, "counter", rule="never", bit=16 * 7 + 7)),
+    ("main", 645, None, 1, 4, TileFault(0, "counter", rule="from_one", bit=16 * 7 + 8)),
+    ("minsum", 195, None, 4, 4, TileFault(13, "majority", bit=16 * 1 + 13)),
+    ("minsum", 168, None, 1, 2, TileFault(12, "subtract", rule="stuck", check=11, diagonal=1)),
+    ("minsum", 247, None, 1, 4, TileFault(6, "subtract", rule="inverted", check=9, diagonal=2)),
+    ("main", 57, None, 1, 4, TileFault(0, "write_or", check=12, diagonal=2, bit=8)),
+    ("main", 1257, [(280, True, 1), (269, True, 2)], 1, 4, TileFault(5, "no_stop")),
+    ("main", 170, [(204, True, 2), (158, True, 1)], 2, 2, TileFault(5, "seed_or", bit=16 * 13 + 12)),
 ]
 
 
@@ -643,12 +748,14 @@ def main():
     notes = []
     for kind, index, changed, bf_field, ms_field, fault in FAULT_CASES:
         _, sign, magnitude, _ = channel(kind, index)
+        if isinstance(changed, tuple):
+            changed = [(model.PERMUTATION[fault.tile][fault.bit], *changed)]
         if changed is not None:
-            bit = model.PERMUTATION[fault.tile][fault.bit]
             sign = sign.copy()
             magnitude = magnitude.copy()
-            sign[bit] ^= int(changed[0])
-            magnitude[bit] = changed[1]
+            for bit, inverted, value in changed:
+                sign[bit] ^= int(inverted)
+                magnitude[bit] = value
         value, result = record((13 << 8) | len(records), bf_field, ms_field, sign, magnitude)
         wrong = fault.decode_llr(sign, magnitude, bf_field, ms_field)
         assert outcome(wrong) != outcome(result), fault.describe()

@@ -212,9 +212,9 @@ class Decoder:
                 break
             k = (n - 1) % code.STEPS_PER_ITERATION
             unsatisfied = (syndrome.astype(np.float32) @ H_FLOAT).astype(np.int64)
-            flip = STEP_MASK[:, k] & ((unsatisfied == 3) | ((unsatisfied >= 2) & low))
+            flip = self._flip(k, syndrome, unsatisfied, low)
             decision ^= flip.astype(np.uint8)
-            np.minimum(flips + flip, 3, out=flips)
+            self._count(flips, flip, k, syndrome.any(axis=1))
             syndrome ^= (flip.astype(np.float32) @ H_FLOAT.T).astype(np.int64) & 1
             zero = ~syndrome.any(axis=1)
             for t in np.nonzero(zero)[0]:
@@ -254,6 +254,13 @@ class Decoder:
         result.data = pack_bits(result.bits)
         result.status = int(result.success) | (int(result.ms_ran) << 1) | (result.winner << 4)
         return result
+
+    # one bit-flipping step; a fault model replaces these
+    def _flip(self, k, syndrome, unsatisfied, low):
+        return STEP_MASK[:, k] & ((unsatisfied == 3) | ((unsatisfied >= 2) & low))
+
+    def _count(self, flips, flip, k, active):
+        np.minimum(flips + flip, 3, out=flips)
 
     def _min_sum(self, result, chosen, decision, flips, syndrome, channel_magnitude, ms_iterations):
         tiles = np.array(chosen)
