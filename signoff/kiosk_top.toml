@@ -20,6 +20,8 @@ name = "kiosk_tile"
 lef = "build/kiosk_tile/kiosk_tile.lef"
 gds = "build/kiosk_tile/final.gds"
 lib = { slow = "build/kiosk_tile/kiosk_tile_SS.lib", typical = "build/kiosk_tile/kiosk_tile_TT.lib", fast = "build/kiosk_tile/kiosk_tile_FF.lib" }
+# the tile's whole run, as make signoff writes it
+report = "build/signoff/kiosk_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
