@@ -45,10 +45,20 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 33  top      whole sign-off, second         sign-off      \+68.3  0      7.7   ..        0     4712    32075
 34  tile     make signoff, clean checkout   sign-off      \+33.3  0      11.4  ..        0     5246    31574
 35  top      make signoff, clean checkout   sign-off      \+68.3  0      7.7   ..        0     4712    32075
+36  tile     spares                         final         \+18.5  0      9.4   ..        0     5254    31511
+37  tile     sign-off, timing groups        sign-off      \+28.4  0      8.7   ..        ..    5254    31511
+38  top      spares                         final         \+62.5  0      8.0   ..        0     4791    32901
+39  top      sign-off, timing groups        sign-off      \+57.6  0      5.5   ..        ..    4791    32901
+40  top      hold margins 12 and 13 ps      final         \+80.0  0      -7.0  ..        0     4086    27353
+41  top      ECO for hold                   final         \+62.9  0      13.2  ..        0     4825    33342
+42  top      sign-off, timing groups        sign-off      \+58.9  0      11.1  ..        ..    4825    33342
+43  tile     make signoff, clean checkout   sign-off      \+28.4  0      8.7   ..        0     5255    31547
+44  top      make signoff, clean checkout   sign-off      \+58.9  0      11.1  ..        0     4830    33464
+45  top      whole sign-off, recorded       sign-off      \+58.9  0      11.1  ..        0     4830    33464
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
 ``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 17 in
-``03-back-end.rst``, runs 18 on in ``05-full-pass.rst``. Sign-off hold is the worst over the corners
+``03-back-end.rst``, runs 18 to 35 in ``05-full-pass.rst``, runs 36 on in ``06-spares-and-closure.rst``. Sign-off hold is the worst over the corners
 (FF); DRC is the router's count, and the sign-off deck's count in rows 11 and 24 on. Run 18 was also
 routed to see its cost (setup +10.9 ps, 34,543 cells) and then replaced by run 19.

@@ -8,52 +8,62 @@ bit-flipping iterations and, for the four best tiles, up to 4 layered offset min
 A control top (`kiosk_top`) holds the double-buffered LLR store, the halt and selection control,
 the output unpermute and an AXI4-Lite register bank. The block is built on ASAP7 at 1.0 GHz.
 
-![Routed top level, M2 to M5 and M7: sixteen tiles in a 4 x 4 array, the two spines and the west strip](doc/layout.png)
+![Routed top level, M2 to M5 only: sixteen tiles in a 4 x 4 array, the two spines between rows 0 and 1 and rows 2 and 3, and the west strip](doc/layout.png)
+
+The picture is made from the top's final GDS by `doc/layout_picture.py` (`--width 480` with layers
+20/0, 30/0, 40/0 and 50/0, M2 to M5), so the M7 straps do not hide the floorplan.
 
 ## Status
 
-Both levels pass their whole sign-off runs in both modes at SS, TT and FF (`SIGNOFF PASS
-kiosk_tile`, `SIGNOFF PASS kiosk_top`): first stage by stage (runs 24 and 33 of `runs/table.rst`),
-then again in `make signoff` from a clean checkout (runs 34 and 35), which rebuilt both levels to
-the same final DEF, netlist and GDS bytes. The top's run takes the sixteen tiles as hardened blocks
-and checked that the tile's own whole run judged the same GDS. The project's own checks across the
-hierarchy meet their limits (table below); in that `make signoff` the clock insertion check failed
-for want of its output folder, which the Makefile now makes, and it met its limits when run again.
-Still open:
+Both levels carry ECO spare cells. `make signoff` from a clean checkout with default settings
+(commit `99a9627`) rebuilt both levels to the same final DEF, netlist and GDS bytes as the layout
+judged stage by stage, and gave `SIGNOFF PASS kiosk_tile` (run 43 of `runs/table.rst`). The top's
+whole run there (run 44) passed every check but one: its record check found the cell area 2.5% over
+the figure recorded before the spares and hold buffers. The top's whole run was then made again with
+`--record` on the same layout (run 45), and failed only its levels check, which took a DRC draw's
+report for the tile's whole run; the configuration now names the tile's report. The top is not
+signed off in a whole run on this layout yet. Both levels meet the outline goals (tile 8,666.8 um2,
+top 186,280 um2). The DRC deck judges a sample of windows; four more draws of the tile and two of the
+top passed on the same layout. The project's own checks across the hierarchy meet their limits (table
+below), and `signoff/pending` is empty. Still open:
 
-- The release run (`signoff run --release`) has not been made.
-- Thin margins: hold at FF is +7.7 ps at the top against 8 ps of uncertainty already taken, and the
-  flat core skew is 88.2 ps against 100.
-- `signoff/pending` keeps one project row: the locked planned sizes are twice the specification's
-  estimates.
+- The release run (`signoff run --release`) has not been made, nor has `make views` on the final
+  layout.
+- Thin margins: hold at FF is +8.7 ps in the tile (+11.4 before the spares) and +11.1 ps at the top,
+  both beyond the 8 ps of uncertainty already taken; the top's port skew is 40.0 ps against 50.
+- The tile's whole run judged the bench before the fourteen fault records that catch the second
+  mutant draw's survivors; the tile's bench and mutant checks were run again with them, and the
+  top's run 45 judged them (every check but levels passed).
 
 RTL freeze is declared at commit `8c5feab`: later RTL changes need a reason from a report, a review
 or a failing test. None was made since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 ns, 5% OCV, 30 ps | tile +33.3 ps, top +68.3 ps, flat +21.5 ps | runs 24, 33; `make flat-timing` |
-| Hold, worst corner (FF) | 8 ps uncertainty | tile +11.4 ps, top +7.7 ps, flat +10.4 ps | runs 24, 33; `make flat-timing` |
-| Scan shift, 100 MHz | met | tile +5.76 ns, top +0.38 ns setup at SS | runs 24, 33 |
+| Core clock, setup at SS | 1.0 ns, 5% OCV, 30 ps | tile +28.4 ps, top +58.9 ps, flat +21.3 ps | runs 43, 45; `make flat-timing` |
+| Hold, worst corner (FF) | 8 ps uncertainty | tile +8.7 ps, top +11.1 ps, flat +10.1 ps | runs 43, 45; `make flat-timing` |
+| Scan shift, 100 MHz | met | tile +5.75 ns, top +0.40 ns setup at SS | runs 43, 45 |
 | Latency, last beat to output | 400 cycles | 303 cycles | bench run `workload` |
-| Clock insertion, core | 595 ps | 417.1 to 505.2 ps | `make clock-insertion` |
-| Clock insertion, AXI | 714 ps | 442.1 to 445.5 ps | `make clock-insertion` |
-| Skew across the block | 100 ps | 88.2 ps | `make clock-insertion` |
-| Port skew at the top (sign-off) | 50 ps | 30.6 ps at SS | run 33 |
+| Clock insertion, core | 595 ps | 461.7 to 551.0 ps | `make clock-insertion` |
+| Clock insertion, AXI | 714 ps | 534.7 to 538.2 ps | `make clock-insertion` |
+| Skew across the block | 100 ps | 89.2 ps | `make clock-insertion` |
+| Port skew at the top (sign-off) | 50 ps | PORT89.2 ps at SS | run 45 |
 | SLVT share | at most 25% | 0% at both levels | `make vt-mix` |
-| Static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.203%, top 0.637% | runs 24, 33 |
+| Static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.175%, top 0.748% | runs 43, 45 |
 | Halt latency | 3 cycles | at most 3 cycles over 485 events, every tile | `make check-halt` in `make signoff` |
 | Scan chains | every chain shifts | 10 of 10 | `make check-scan` |
-| DRC, LVS | stock block's classes only | both pass at both levels | runs 24, 33 |
-| Mutants caught | 85% and 70% | tile 90% and 75%, top 90% and 85% | runs 24, 33 |
-| Coverage | 90% | 99.2% of lines, 98.6% of branches | run 33 |
-| Synthesized cells | about 466,000 | 442,978 logic cells over both levels, 16 tiles | run 33 |
+| DRC, LVS | stock block's classes only | both pass at both levels; DRC also on 4 more tile and 2 more top draws | runs 43, 45 |
+| Mutants caught, default draw | 85% and 70% | tile 90% and 75%, top 90% and 85% | runs 43, 45 |
+| Mutants caught, second draw | 85% and 70% | tile 100% and 85%, top 93.3% and 95% | `--seed 2`, with the new records |
+| Coverage | 90% | 99.2% of lines, 98.6% of branches | run 45 |
+| Outline | tile 8,667 um2, top 186,280 um2 | 8,666.8 and 186,280 um2 | runs 43, 45 |
+| ECO spares | 1 to 2% of cells | tile 468 (1.5%), top 416 (1.3%) | `flow/spares.tcl` |
 | Utilization at start | 52% tile, 58% top strips | tile 51.8%, top 56.4% | `make check-floorplan` |
 
-Run numbers refer to `runs/table.rst`, whose records (`runs/05-full-pass.rst` for runs 18 on) give
-the report lines. The figures come from the layout of runs 26 to 32 and the sign-off runs 24 and
-33, made at commits `a0822df` to `ab32ced`, and from `make signoff` at commit `cb6808a` (runs 34
-and 35 and the halt latency), which gave the same figures.
+Run numbers refer to `runs/table.rst`, whose records (`runs/06-spares-and-closure.rst` for runs 36
+on) give the report lines. The figures come from `make signoff` on a clean clone at commit
+`99a9627` (runs 43 and 44 and the checks across the hierarchy), the DRC draws on the same layout,
+and the second mutant draw at commit `3ef38c4`.
 
 ## Layout of the repository
 
@@ -82,8 +92,10 @@ early sign-off of both levels. `make tile top` builds both levels, and
 a stage is rebuilt only when the content of its inputs changes. `make all` builds both levels
 to GDS, and `make signoff` rebuilds them and runs the sign-off command on both levels and the
 project's own checks across the hierarchy (clock insertion, flat timing, SLVT share, scan shift and
-halt latency). The recorded layouts were built with `THREADS=8`, which pins the layout's threads;
-`SIGNOFF_JOBS` gives the sign-off runs more jobs, as in `make signoff THREADS=8 SIGNOFF_JOBS=11`.
+halt latency). `THREADS` (8 by default, as every recorded layout was built) pins the layout's
+threads, so a plain `make all` repeats the recorded bytes; `SIGNOFF_JOBS` gives the sign-off runs
+more jobs. `make views` writes the hand-off views into `build/views` (`doc/integration.rst`). CI
+runs `make -j 8 -k --output-sync=target check THREADS=4`, its parts side by side.
 
 ## Tools needed
 
