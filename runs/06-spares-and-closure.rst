@@ -189,7 +189,17 @@ same bytes as those of runs 36 and 41 that the stage-by-stage checks judged. The
 The top's cell area rose by the 416 spares and the ECO stage's 441 hold buffers, past the 2% that
 the record allows, and every other check of the top passed (faults 1 of 1, goals 2 of 2, DRC on
 378 windows, LVS). The top's whole run was made again with ``--record`` on the same layout and the
-later bench (run 45). It gave SIGNOFF FAIL with 29 checks passed and levels failed, because that check took the newest tile report in the build folder, a DRC draw that says PARTIAL, and the tile's power was then left out of the top's (3.9 mW against 50.0). The top's configuration now names the tile's whole run (``report`` of its ``[[macro]]``), with which the levels check passed, and the figures of that run were not kept.
+later bench (run 45). It gave SIGNOFF FAIL with 29 checks passed and levels failed, because that check took the newest tile report in the build folder, a DRC draw that says PARTIAL, and the tile's power was then left out of the top's (3.9 mW against 50.0). The top's configuration now names the tile's whole run (``report`` of its ``[[macro]]``), with which the levels check passed, and the figures of that run were not kept. The whole run
+made again at commit ``d5c0f32`` (run 46, 15:00 to 15:51, ``-j 14``) passed::
+
+   PASS  drc          3 of 3 items passed, 2820 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 64 s
+   setup_slack_ns 0.05886   hold_slack_ns 0.011055   port_skew_ns 0.0400
+   ir_drop_pct 0.748        power_mw 49.96           mutants 90.0 / 85.0
+   SIGNOFF PASS kiosk_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Its ``--record`` wrote the top's figures into ``runs/signoff.csv``.
 
 ========================== ============================================= ====================
 Check                      Figure                                        Limit

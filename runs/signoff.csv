@@ -13,16 +13,16 @@ kiosk_tile,synth_cells,27024
 kiosk_tile,timed_endpoints,28654
 kiosk_tile,wire_length_um,195750
 kiosk_top,bench_max_latency_cycles,303
-kiosk_top,cell_area_um2,4712.04
+kiosk_top,cell_area_um2,4830.31
 kiosk_top,core_area_um2,182564
 kiosk_top,die_area_um2,186280
 kiosk_top,excepted_endpoints,8
 kiosk_top,exceptions,6
-kiosk_top,hold_slack_ns,0.007696
+kiosk_top,hold_slack_ns,0.011055
 kiosk_top,max_delays_ns,0.5
 kiosk_top,period_ns,1
-kiosk_top,power_mw,49.9864
-kiosk_top,setup_slack_ns,0.068344
+kiosk_top,power_mw,49.9643
+kiosk_top,setup_slack_ns,0.05886
 kiosk_top,synth_cells,10748
 kiosk_top,timed_endpoints,26224
-kiosk_top,wire_length_um,865279
+kiosk_top,wire_length_um,868580

@@ -55,6 +55,7 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 43  tile     make signoff, clean checkout   sign-off      \+28.4  0      8.7   ..        0     5255    31547
 44  top      make signoff, clean checkout   sign-off      \+58.9  0      11.1  ..        0     4830    33464
 45  top      whole sign-off, recorded       sign-off      \+58.9  0      11.1  ..        0     4830    33464
+46  top      whole sign-off, recorded       sign-off      \+58.9  0      11.1  ..        0     4830    33464
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
