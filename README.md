@@ -48,7 +48,7 @@ or a failing test. None was made since.
 | Clock insertion, core | 595 ps | 461.7 to 551.0 ps | `make clock-insertion` |
 | Clock insertion, AXI | 714 ps | 534.7 to 538.2 ps | `make clock-insertion` |
 | Skew across the block | 100 ps | 89.2 ps | `make clock-insertion` |
-| Port skew at the top (sign-off) | 50 ps | PORT89.2 ps at SS | run 46 |
+| Port skew at the top (sign-off) | 50 ps | 40.0 ps at SS | run 46 |
 | SLVT share | at most 25% | 0% at both levels | `make vt-mix` |
 | Static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.175%, top 0.748% | runs 43, 46 |
 | Halt latency | 3 cycles | at most 3 cycles over 485 events, every tile | `make check-halt` in `make signoff` |
