@@ -61,18 +61,28 @@ foreach clock [all_clocks] {
       puts "flat timing $name: no arrival of $clock_name at [get_full_name $pin]"
       exit 1
     }
-    lappend arrivals [expr {($early + $late) / 2 - $rise}]
-    foreach interface [dict get $port_registers $cell_name] { dict incr met $interface }
+    set arrival [expr {($early + $late) / 2 - $rise}]
+    lappend arrivals $arrival
+    foreach interface [dict get $port_registers $cell_name] { dict lappend met $interface $arrival }
   }
   if {![llength $arrivals]} continue
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   dict set means $clock_name $mean
-  foreach interface $interfaces {
-    if {[dict exists $met $interface]} {
-      lappend table [format "%-10s %-10s %10d %10.1f" ${interface}* $clock_name [dict get $met $interface] $mean]
+  # earliest, mean and latest of each interface's registers, and the mean of all, which the port delays use
+  foreach interface [list {*}$interfaces all] {
+    if {$interface eq "all"} {
+      set values $arrivals
+      set label all
+    } elseif {[dict exists $met $interface]} {
+      set values [dict get $met $interface]
+      set label ${interface}*
+    } else {
+      continue
     }
+    lappend table [format "%-10s %-10s %10d %10.1f %10.1f %10.1f" $label $clock_name [llength $values] \
+      [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values]]
   }
-  lappend table [format "%-10s %-10s %10d %10.1f" "all" $clock_name [llength $arrivals] $mean]
 }
 
 # port delays from that mean
@@ -112,8 +122,8 @@ foreach delay $port_delays {
 set report $::env(FLAT_REPORT)
 file mkdir [file dirname $report]
 set out [open $report w]
-puts $out "mean clock arrival (ps) at the top's own port registers, from which the port budgets count"
-puts $out [format "%-10s %-10s %10s %10s" interface clock registers arrival]
+puts $out "clock arrival (ps) at the top's own port registers; the port budgets count from the mean of all"
+puts $out [format "%-10s %-10s %10s %10s %10s %10s" interface clock registers earliest mean latest]
 puts $out [join $table \n]
 puts $out ""
 close $out
