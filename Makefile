@@ -49,7 +49,7 @@ FLOW_COMMON := flow/common.tcl flow/platform.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all tile top tile-views cells ci-tile equivalence-tile check-floorplan pictures clean-tile clean-top
-.PHONY: signoff clock-insertion flat-timing vt-mix
+.PHONY: signoff clock-insertion flat-timing vt-mix layout-picture
 FORCE:
 
 all: tile top
@@ -195,6 +195,14 @@ check-floorplan: $(BUILD)/kiosk_tile/detail_place.odb $(BUILD)/kiosk_top/detail_
 
 pictures: $(BUILD)/kiosk_tile/picture.png $(BUILD)/kiosk_top/picture.png
 
+# the README's floorplan picture: placed cells by unit, no metal
+PYTHON_EXE ?= python3
+$(BUILD)/layout.png: $(BUILD)/kiosk_top/final.def $(BUILD)/kiosk_tile/final.def $(BUILD)/kiosk_tile/kiosk_tile.lef \
+    doc/layout_picture.py
+	$(PYTHON_EXE) doc/layout_picture.py --top-def $(BUILD)/kiosk_top/final.def --tile-def $(BUILD)/kiosk_tile/final.def \
+	  $(addprefix --lef ,$(SC_LEFS) $(BUILD)/kiosk_tile/kiosk_tile.lef) --width 560 --out $@
+layout-picture: $(BUILD)/layout.png
+
 # checks across the hierarchy, on both levels' final netlists and parasitics
 FLAT_INPUTS := $(foreach level,kiosk_tile kiosk_top,$(BUILD)/$(level)/final.odb) signoff/flat_design.tcl
 clock-insertion: $(FLAT_INPUTS) signoff/clock_insertion.py
@@ -220,11 +228,13 @@ vt-mix: $(BUILD)/kiosk_tile/final.def $(BUILD)/kiosk_top/final.def
 
 # every level to GDS, then sign-off of each, one at a time for memory, and the checks across the hierarchy
 # The layout keeps THREADS, so that it repeats; the sign-off runs may take more jobs.
+# SIGNOFF_FLAGS=--release applies the release bars to both runs.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 signoff: tile top
 	@status=0; \
-	signoff run signoff/kiosk_tile.toml --out $(BUILD)/signoff/kiosk_tile -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/kiosk_top.toml --out $(BUILD)/signoff/kiosk_top -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/kiosk_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_tile -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/kiosk_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_top -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory clock-insertion || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
