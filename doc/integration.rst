@@ -45,10 +45,21 @@ that the block's AXI clock has the same phase as the fabric's AXI clock, and the
 delays are referred to that clock. For chip-level timing, define the block's AXI clock as a
 generated clock of the core clock divided by 2, with the phase that ``axi_phase`` gives.
 
-The insertion delay inside the block is at most 595 ps to any core-clock flop and 714 ps to any AXI
-flop, with skew within 100 ps. The media read path and the host-side cache port close against the
+The insertion delay inside the block is limited to 595 ps to any core-clock flop and 714 ps to any
+AXI flop, with skew within 100 ps. The media read path and the host-side cache port close against the
 same budget, so the chip's tree must deliver ``clk`` to the block pin at the same arrival as to
-those neighbours.
+those neighbours. The released layout gives, at SS with extracted parasitics of both levels, from the
+``clk`` pin:
+
+========== ======== ========================== ======== ======
+Clock      Flops    Insertion delay            Limit    Skew
+========== ======== ========================== ======== ======
+core_clk   117,090  461.7 to 551.0 ps          595 ps   89.2 ps
+axi_clk    182      534.7 to 538.2 ps          714 ps   3.4 ps
+========== ======== ========================== ======== ======
+
+113,088 of the core-clock flops are in the tiles. The AXI clock's insertion delay counts from the
+``clk`` pin through the divider register.
 
 In scan shift the tester drives ``clk`` at 100 MHz and toggles ``axi_phase`` on every shift cycle.
 
@@ -71,25 +82,123 @@ Interface                   Budget           Neighbour
 ``s_axil_*``                1.0 ns           AXI fabric, on the AXI clock
 =========================== ================ ===========================================
 
-The budgets are counted from the mean clock arrival at the block's port registers.
+The budgets are counted from the mean clock arrival at the block's port registers. The chip's
+timing of these ports should take that mean as the block's clock latency. On the released layout the
+clock arrives at the port registers of each interface as follows (ps from the ``clk`` pin, extracted
+parasitics of both levels, the registers of the top only):
+
+============ ========= ========= ======== ======== ======== ======== ======== ========
+Interface    Clock     Registers SS early SS mean  SS late  FF early FF mean  FF late
+============ ========= ========= ======== ======== ======== ======== ======== ========
+``in_*``     core_clk  2,603     501.6    526.4    551.0    316.8    332.7    354.0
+``out_*``    core_clk  291       477.3    492.0    519.7    294.5    304.2    322.7
+all          core_clk  2,893     477.3    522.9    551.0    294.5    329.8    354.0
+``s_axil_*`` axi_clk   173       534.7    536.1    538.2    317.9    319.3    321.6
+============ ========= ========= ======== ======== ======== ======== ======== ========
+
+One register is both an input and an output register, so the rows add to one more than the total.
+The port budgets of the block's own constraints use the mean of all the port registers of each clock
+(522.9 ps for ``core_clk`` and 536.1 ps for ``axi_clk`` at SS). The sign-off command times the top over
+the tiles' Liberty views and counts 2,897 core-clock port registers. It reads their mean at 531.4 ps
+at SS (337.2 ps at FF) and the AXI mean at 542.6 ps (326.5 ps), with a port skew of 40.0 ps against
+50 ps for the core clock and 2.2 ps against 100 ps for the AXI clock.
+
+Halt latency
+------------
+
+A tile that converges stops every tile within 3 cycles of raising its flag. Measured on the RTL over
+267 codewords (496 halt events, 360 in bit flipping and 136 in min-sum, sixteen tiles each), the
+halt register in the top is set at most 2 edges after the flag, and the last edge of every tile's
+sequencer clock comes at most 3 cycles after it.
 
 Placement and pins
 ------------------
 
 The LLR input, AXI4-Lite and the clock pin (at mid-height) are on the west edge, the decoded output
 is on the north edge and scan is on the south edge. Place the block with its west edge towards the
-read buffers and its north edge towards the host-side cache port.
+read buffers and its north edge towards the host-side cache port. The outline is 408.240 x
+456.300 um.
+
+====== ===== ===== ============================================================================
+Edge   Pins  Layer Ports
+====== ===== ===== ============================================================================
+West   391   M4    ``in_*`` (275), ``s_axil_*`` (112), ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_phase``
+North  282   M5    ``out_*``
+South  21    M5    ``scan_en``, ``scan_in`` (10), ``scan_out`` (10)
+East   0
+====== ===== ===== ============================================================================
+
+``VDD`` and ``VSS`` are pins on the M9 straps of the block's mesh, over its whole height.
 
 Routing and power
 -----------------
 
 The block routes signals on M1 to M7. M8 and M9 carry its power mesh, which the chip grid meets
-from M9. The static drop inside the block is within 2.0% at the top and 1.0% in the tiles, so the
-chip's own grid may use at most the remaining share of the 3% budget to the block pins.
+from M9. The power below is measured in functional mode at TT (0.7 V, 25 C), with extracted
+parasitics and the activity of the testbench's sustained decoding workload simulated on the final
+netlist. The workload decodes 20 codewords in 5,439 cycles. Each tile counts with the power of the
+tile's own sign-off run (2.879 mW), which takes tile 0's activity in the same workload. The current is the total power over the supply.
+
+============================== ==================
+Item                           Value
+============================== ==================
+Total power                    49.96 mW
+The sixteen tiles              46.06 mW
+Clock network of the top       1.36 mW
+Leakage of the top             0.04 mW
+Current, ``VDD`` and ``VSS``   71.4 mA each
+Workload                       5,439 ns, 271.8 nJ
+============================== ==================
+
+The specification allows a static drop of 3% per rail from the block pins to any cell, shared as
+2.0% in the top and 1.0% in the tiles. With the block fed over its M9 pins, the drop is 0.748% in
+the top and 0.175% in the tile, 0.923% in all. The block's limits take the whole 3%, so by
+budget no share is left to the chip's own grid. By the measured figures, a chip grid that drops up to
+2.077% (14.5 mV at 0.7 V) at the block pins keeps every cell within 3%.
 
 Scan
 ----
 
-The block has ten chains. Chains 0 to 7 hold the core-domain flops and shift on ``clk``, and chains
-8 and 9 hold the AXI-domain flops and shift on the AXI clock. The chain lengths are in the scan
-report of the build.
+The block has ten chains, which shift at 100 MHz with ``scan_en`` high. Chains 0 to 7 hold the
+core-domain flops and shift on ``clk``. Each starts with 500 of the top's own flops and then runs
+through the same chain of tiles 0 to 15 in order. Chains 8 and 9 hold the AXI-domain flops and
+shift on the AXI clock, that is at 50 MHz while ``axi_phase`` toggles every shift cycle. No chain
+inverts its data from ``scan_in`` to ``scan_out``.
+
+====== ========= ======================= =======
+Chain  Clock     Flops                   Tiles
+====== ========= ======================= =======
+0      core_clk  14,628 (500 + 16 x 883) 0 to 15
+1      core_clk  14,644 (500 + 16 x 884) 0 to 15
+2      core_clk  14,628                  0 to 15
+3      core_clk  14,644                  0 to 15
+4      core_clk  14,628                  0 to 15
+5      core_clk  14,644                  0 to 15
+6      core_clk  14,628                  0 to 15
+7      core_clk  14,644                  0 to 15
+8      axi_clk   90                      none
+9      axi_clk   90                      none
+====== ========= ======================= =======
+
+Every chain was shifted in simulation on the netlists of both levels after detailed placement.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for a metal-only change: clusters of twelve cells (inverters, a
+BUFx4, NAND2, NOR2, AOI22, OAI22 and an AO22 that stands in for a multiplexer) with a TIELOx1 that
+ties all their inputs, fixed in place and named ``spare_*``. The tile holds 36 clusters (468 cells),
+on a 6 x 6 grid at about 15 um, and the top 32 (416 cells), 9 in the west strip and 23 along the
+spines. There are no spare flops. A metal-only change can invert or buffer a signal, add a gate of
+up to four inputs into a path, or patch a select, and a state element can be made from two
+cross-coupled NAND2 cells. It is routed on the existing metal layers, and the change's inputs are
+lifted off the tie net.
+
+Figures
+-------
+
+The figures above come from the release runs at commit ``e090a4d`` (release 1.0): ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout, which ran the sign-off command on both levels
+(runs 47 and 48 of the run table) and the project's own checks (``make clock-insertion``,
+``make flat-timing``, ``make check-scan``, ``make check-halt``). The pins are counted from the top's
+final DEF of that run.
