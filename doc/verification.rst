@@ -41,8 +41,9 @@ Mutants and coverage
 --------------------
 
 The sign-off mutant check is run on two draws, the default one and the one given by ``--seed 2``.
-At the tile level the mutants are placed in ``dut.g_tile[0].u_tile`` and judged through the top's
-bench. The bars are 26 of 30 mutants over all modules and 14 of 20 control mutants.
+At the tile level each mutant is placed in the tile module and judged through the top's bench, so
+all sixteen copies carry it. The configuration's instance (``dut.g_tile[0].u_tile``) names the copy
+whose activity gives the tile's power. The bars are 26 of 30 mutants over all modules and 14 of 20 control mutants.
 
 ======= ===== ============ ============ ===========
 Draw    Level All          Control      Run
@@ -50,6 +51,7 @@ Draw    Level All          Control      Run
 default top   27 of 30     17 of 20     ``top_s1``
 2       top   28 of 30     19 of 20     ``top_s2``
 2       tile  30 of 30     17 of 20     ``tile_s2``
+default tile  27 of 30     16 of 20     run 47 (release)
 ======= ===== ============ ============ ===========
 
 Each run is ``signoff run`` on the level's configuration with ``-j 4``, ``--only bench,mutants``
@@ -116,12 +118,42 @@ default top   tile 8 second minimum not reset at group 0             matters onl
                                                                      holds until the next LOAD, which clears the register, and
                                                                      where no tile is eligible the comparison gives the cleared
                                                                      values (equivalent)
-2       tile  block 12 flip count of lane 10 never counts (102)      needs that bit of tile 0 to flip twice before tile 0 is
+2       tile  block 12 flip count of lane 10 never counts (102)      needs that bit to flip twice in the tile that is then
                                                                      chosen for min-sum; no pool codeword, and no change of up
                                                                      to three LLRs tried, reaches it
 2       tile  block 12 flip count of lane 15 stays 0 (107)           as above
 2       tile  lane 6 second minimum not reset at group 0 (106)       as the default draw's tile 8 survivor
+default tile  flip-count enable kept on while halted (10)            a tile is halted with bit flipping still selected only
+                                                                     after a tile converged there, no min-sum follows, the
+                                                                     counts are read only at the min-sum reseed, and the next
+                                                                     LOAD clears them (equivalent)
+default tile  metric busy not cleared after the fifth metric beat    as the second draw's top survivor (20) (equivalent)
+              (19)
+default tile  block 14 flip count of lane 8 never reaches 2 (30)     as the second draw's tile survivor (102); in the fault
+                                                                     model of tile 0 the bit flips twice before min-sum in 5
+                                                                     of the 2,022 pool runs in which tile 0 takes min-sum,
+                                                                     and the output is the same in each
+default tile  metric summed in every cycle, ``pending`` stuck at 1   the extra sum comes in the cycle before the first
+              (91)                                                   re-broadcast beat, when no beat is selected, and every
+                                                                     tile adds the same amount, so order and ties of the
+                                                                     metrics are kept (equivalent)
+default tile  block 11 flip count of lane 10 never counts (96)       as for 30 (3 of 2,022 runs)
+default tile  position not reset at group 0 (97)                     a stale position lasts only when all 15 edges of a check
+                                                                     are at magnitude 15, where both minima are 15 and the
+                                                                     position chooses between equal values (equivalent)
+default tile  block 11 flip count of lane 5, bit 0 inverted at each  the reseed differs in 9 of the 2,022 pool runs that take
+              step (106)                                             min-sum, and the output is the same in each; no change
+                                                                     of that bit's LLR tried reaches it
 ======= ===== ====================================================== ==========================================================
+
+The default tile draw's survivors were also run with each mutant written into tile 0 alone, in a copy
+of the RTL. Mutant 91 then fails run ``bf`` (``bf.hex`` record 2, the winner moves from tile 0 to
+tile 1), because it is equivalent only while every tile carries it. Mutant 10 changes no output,
+but fails the RTL's assertion that a halted tile's decoding state holds, which the mutant check
+does not read, since it takes the RTL without assertions. The others pass every run. A search with
+the fault model of tile 0 over all 3,200 pool codewords, four field settings and 17 settings of the
+counted bit's LLR found no record for 30, 96 or 106. Changes of two or three LLRs were not tried
+for them.
 
 Coverage over all runs (run ``top_s1``) is 99.2% of lines and 98.6% of branches (bars 90%). Four
 branches are not reached: ``kiosk_axil_regs.sv`` line 113 and ``kiosk_control.sv`` lines 163, 179
