@@ -26,7 +26,8 @@ each, and `make views` built and read back the hand-off views (`doc/integration.
     SIGNOFF PASS kiosk_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Both levels are signed off at the specification's targets. The record is `runs/07-release.rst`
-(runs 47 and 48 of `runs/table.rst`), and every figure below comes from that run.
+(runs 47 and 48 of `runs/table.rst`), and the figures below come from that run where the table
+names no other.
 
 ## Status
 
