@@ -160,10 +160,13 @@ Scan
 ----
 
 The block has ten chains, which shift at 100 MHz with ``scan_en`` high. Chains 0 to 7 hold the
-core-domain flops and shift on ``clk``. Each starts with 500 of the top's own flops and then runs
-through the same chain of tiles 0 to 15 in order. Chains 8 and 9 hold the AXI-domain flops and
-shift on the AXI clock, that is at 50 MHz while ``axi_phase`` toggles every shift cycle. No chain
-inverts its data from ``scan_in`` to ``scan_out``.
+core-domain flops and shift on ``clk``. From ``scan_in`` each runs through the same chain of tiles
+0 to 15 in order and then through 500 of the top's own flops to ``scan_out``. Chains 8 and 9 hold
+the AXI-domain flops and shift on the AXI clock, that is at 50 MHz while ``axi_phase`` toggles
+every shift cycle. Inside a tile, chains 0, 2, 4 and 6 invert their data, because ASAP7's scan flop
+has only an inverted output. Across the block no chain inverts, since each of those chains passes
+an even number of tiles. The order, lengths and inversions are those printed by the scan report
+(``build/scan/chains.log``, written by ``make check-scan``) of the release build.
 
 ====== ========= ======================= =======
 Chain  Clock     Flops                   Tiles

@@ -191,8 +191,10 @@ new read is not taken while read data waits for ``rready``.
 Scan
 ----
 
-``scan_en`` high shifts every chain by one bit per ``clk`` edge. Chains 0 to 7 run through
-chain ``k`` of each tile in index order and then the top's core-domain flops. Chains 8 and 9 hold the
-AXI-domain flops and shift on the AXI clock. The synchronizers and the AXI clock divider are on no
-chain. ASAP7's scan flop has only an inverted output, so a chain may invert the data between its
-ends. The chain order and lengths of a build are in its scan report.
+``scan_en`` high shifts every chain by one bit per ``clk`` edge. From ``scan_in``, chains 0 to 7
+run through chain ``k`` of each tile in index order and then through 500 of the top's core-domain
+flops to ``scan_out``. Chains 8 and 9 hold the AXI-domain flops and shift on the AXI clock. The
+synchronizers and the AXI clock divider are on no chain. No chain inverts its data between
+``scan_in`` and ``scan_out``. Inside a tile, chains 0, 2, 4 and 6 invert, because ASAP7's scan flop
+has only an inverted output, and each crosses sixteen tiles. The chain order, lengths and
+inversions of a build are in its scan report (``build/scan/chains.log``).

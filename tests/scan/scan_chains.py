@@ -292,6 +292,30 @@ def clock_root(module, driver, net):
     return f"loop at {net}"
 
 
+# the chain from scan_in on, as runs of tiles and of the top's own flops
+def segments(chain):
+    runs = []
+    tiles = iter(chain.blocks)
+    for kind in chain.order:
+        if kind == "block":
+            tile = index_of(next(tiles))
+            if runs and runs[-1][0] == "tiles":
+                runs[-1][2] = tile
+            else:
+                runs.append(["tiles", tile, tile])
+        elif runs and runs[-1][0] == "flops":
+            runs[-1][1] += 1
+        else:
+            runs.append(["flops", 1, None])
+    text = []
+    for kind, first, last in runs:
+        if kind == "tiles":
+            text.append(f"tile {first}" if first == last else f"tiles {first} to {last}")
+        else:
+            text.append(f"{first} top flops")
+    return ", then ".join(text)
+
+
 def index_of(name):
     match = re.search(r"\[(\d+)\]", name)
     return int(match.group(1)) if match else -1
@@ -369,7 +393,7 @@ def main():
     for index, chain in enumerate(top_chains):
         own = len(chain.flops)
         print(f"kiosk_top chain {index}: {chain.length} flops ({own} in the top, {len(chain.blocks)} tiles), "
-              f"{'inverting' if chain.inverting else 'not inverting'}")
+              f"{'inverting' if chain.inverting else 'not inverting'}, from {chain.start}: {segments(chain)}")
     for fault in faults:
         print(f"scan chains: {fault}")
     if faults:
