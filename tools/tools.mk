@@ -14,16 +14,17 @@ export REPAIR_DESIGN_ARGS := -case_ports
 # equivalence of a placed netlist with the rtl
 # The scan outputs are taken off both designs and scan_en is held low, so the chains are not compared.
 # eqcheck refuses paths through the build link and inputs in its own folder, so it runs in the real folder.
-# arguments: level, netlist, rtl files, black boxes, clock ports
+# arguments: level, netlist, rtl files, black boxes, clock ports, the build folder if not the level's,
+# and the reset ports held for the first cycles, where registers without a reset make the states differ
 define equivalence
-	rm -rf $(BUILD)/$(1)/eqcheck
-	mkdir -p $(BUILD)/$(1)/eqcheck/in
+	rm -rf $(BUILD)/$(or $(6),$(1))/eqcheck
+	mkdir -p $(BUILD)/$(or $(6),$(1))/eqcheck/in
 	gatesyn ref --top $(1) --lib $(firstword $(LIB_FILES)) $(addprefix --lib ,$(wordlist 2,99,$(LIB_FILES))) \
-	  $(addprefix --blackbox ,$(4)) --remove-port scan_out -o $(BUILD)/$(1)/eqcheck/in/reference.v \
-	  --findings $(BUILD)/$(1)/eqcheck/in/findings.txt $(3)
+	  $(addprefix --blackbox ,$(4)) --remove-port scan_out -o $(BUILD)/$(or $(6),$(1))/eqcheck/in/reference.v \
+	  --findings $(BUILD)/$(or $(6),$(1))/eqcheck/in/findings.txt $(3)
 	perl -0pe 's{^(module\s+\w+\s*\()(.*?)\);}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ");"}sme; \
-	  s{^(\s*)output(\s*\[[^\]]*\])?\s*scan_out;}{$$1wire$$2 scan_out;}m' $(2) > $(BUILD)/$(1)/eqcheck/in/netlist.v
-	cp -r $(BUILD)/$(1)/synth.stages $(BUILD)/$(1)/eqcheck/in/stages
+	  s{^(\s*)output(\s*\[[^\]]*\])?\s*scan_out;}{$$1wire$$2 scan_out;}m' $(2) > $(BUILD)/$(or $(6),$(1))/eqcheck/in/netlist.v
+	cp -r $(BUILD)/$(or $(6),$(1))/synth.stages $(BUILD)/$(or $(6),$(1))/eqcheck/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -37,12 +38,13 @@ define equivalence
 	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(5),'$(clock)'))]" \
 	  $(if $(word 2,$(5)),"control_rule: off") \
 	  "constants: {scan_en: 0}" \
+	  $(if $(7),"reset: {$(subst ~, ,$(subst $(space),$(comma)~,$(patsubst %,%:~0,$(7))))}" "reset_cycles: 8") \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1500" \
 	  "report_json: report.json" \
-	  "log_file: eqcheck.log" > $(BUILD)/$(1)/eqcheck/job.yaml
-	cd $(realpath $(BUILD))/$(1)/eqcheck && $(EQUIVALENCE) --config job.yaml
+	  "log_file: eqcheck.log" > $(BUILD)/$(or $(6),$(1))/eqcheck/job.yaml
+	cd $(realpath $(BUILD))/$(or $(6),$(1))/eqcheck && $(EQUIVALENCE) --config job.yaml
 endef
 
 # four-state simulation of one bench run from the project root; the run passes on exit 0 with BENCH PASS last
