@@ -16,7 +16,7 @@ check-model:
 	  || { cat $(CHECK_OUT)/model.log; false; }
 
 # the tile is tested where it stands, through the top's bench
-check-bench: check-bench-top check-bench-tile
+check-bench: check-bench-top check-bench-tile check-bench-eco
 check-bench-top:
 	@mkdir -p $(CHECK_OUT)
 	signoff run signoff/kiosk_top.toml --only lock,design,bench,coverage,mutants -j $(CHECK_TOP_JOBS) \

@@ -1,8 +1,9 @@
 Kiosk-LDPC interface
 ====================
 
-This document gives what is seen at the ports and registers of ``kiosk_top``, fully enough to
-verify the block from. The decoding rules that decide the output data are in the specification and
+This document gives what is seen at the ports and registers of ``kiosk_top`` in release 1.1,
+fully enough to verify the block from. Release 1.0 differs only in two registers of the register
+bank (see Release 1.0). The decoding rules that decide the output data are in the specification and
 in the reference model.
 
 Ports
@@ -152,8 +153,9 @@ Offset     Name             Access    Reset        Fields
 0x00C      COUNTER_CLEAR    WO        0            write 1 to bit 0 to set all four counters to 0; reads 0
 0x010      CODEWORDS        RO        0            outputs delivered (``out_valid`` and ``out_ready``)
 0x014      FAILURES         RO        0            outputs delivered with status bit 0 clear
-0x018      MINSUM           RO        0            outputs delivered with status bit 1 set
+0x018      MINSUM           RO        0            outputs delivered with status bits 1 and 0 both set
 0x01C      FRAMING          RO        0            framing errors
+0x020      REVISION         RO        0x00000011   [7:4] major revision, [3:0] minor revision; other bits read 0
 ========== ================ ========= ============ ==================================================================
 
 Configuration
@@ -175,6 +177,12 @@ leaves the flag set.
 
 CORE_RESET reads 1 while the synchronized core reset is asserted.
 
+MINSUM counts the codewords for which the min-sum phase found a codeword. A min-sum
+miscorrection, a valid codeword other than the one written, is counted too, because the block
+cannot tell it apart. A codeword on which the min-sum phase ran and failed (status bits 1 and 0 at
+1 and 0) is counted in CODEWORDS and FAILURES but not in MINSUM. With MS_ITERATIONS 0 the min-sum phase does not
+run, so status bit 1 is 0 and MINSUM counts nothing.
+
 The counters are 32 bits wide and wrap. A counter clear wins over an event counted in the same AXI
 cycle. A read returns the count as it stood one to two core cycles before the read was taken,
 and STATUS likewise.
@@ -187,6 +195,20 @@ both ``awvalid`` and ``wvalid`` are high and then takes both in the same cycle. 
 taken in the same cycle are both served, and the read returns the value from before the write, on
 the same address too. A new write is not taken while a write response waits for ``bready``, and a
 new read is not taken while read data waits for ``rready``.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 has the same ports, timing and fields as release 1.1 except for two registers.
+Software tells the releases apart by reading 0x020.
+
+========== ========================================== ==========================================
+Offset     Release 1.0                                Release 1.1
+========== ========================================== ==========================================
+0x018      MINSUM, outputs delivered with status bit  MINSUM, outputs delivered with status bits
+           1 set, whether a codeword was found or not 1 and 0 both set
+0x020      not listed, reads 0 and ignores writes     REVISION, reads 0x00000011
+========== ========================================== ==========================================
 
 Scan
 ----
