@@ -32,6 +32,16 @@ Run              Contents
 ``tiles``        ``tiles.hex`` (each tile the only eligible one) and ``faults.hex``
 ================ =================================================================================
 
+The bench of release 1.1 is the same file with the patch ``eco/kiosk_1.1.patch`` applied, which
+also changes the RTL. Its shared checker counts MINSUM by the new definition and expects REVISION at
+0x020, and only run ``axi`` gains stimulus. That run reads 0x02C in place of 0x020 among the unlisted
+addresses, and then reads and writes REVISION alone and in the same AXI cycle as another access,
+reads twelve aliases of 0x020 (each one-bit neighbour and 0xC20) as 0, and counts the eight records
+of ``eco/cases/minsum.hex`` (min-sum found three times, once a miscorrection, failed twice, and
+off three times) across a counter clear and an AXI reset. It ends with the three records of
+``eco/cases/survivors.hex`` described below. The 1.1 vectors are written by ``eco/gen_cases.py``
+and ``eco/gen_survivors.py``, and ``tests/cases`` is unchanged.
+
 The twelve runs take about 19 s of CPU together in Verilator, and the worst latency measured by
 ``workload`` is 303 cycles against the limit of 400. ``make check`` also runs ``resets_core``,
 ``resets_axi`` and ``workload`` in the four-state simulator, where the bench's check that no control
@@ -90,70 +100,126 @@ Each record was seen to fail on its mutant, both in the sign-off's mutated netli
 same change written into a copy of the RTL, and to pass on the RTL. The tile mutants' numbers are
 those of the second draw.
 
-The survivors of both draws follow. Those marked as equivalent change no output under any input,
-by the reason given, but the proof did not run because the design is too large for it.
+The survivors of both draws follow. Those marked as argued change no output of the block, by the
+reason given, and have no proof. The top is too large for a proof, and at the tile the equivalence
+check proved none of the default draw's, as described after the table.
 
 ======= ===== ====================================================== ==========================================================
 Draw    Level Survivor                                               Reason it is not seen
 ======= ===== ====================================================== ==========================================================
 default top   tile 11 ``st_done`` stuck at 1                         every tile runs the same commands in lockstep, so the
                                                                      top's reading of tile 11's flag never differs when it is
-                                                                     used (equivalent)
+                                                                     used (argued)
 default top   ``tile_reset_q`` stuck at 0                            all that the tile reset sets is written again by the next
-                                                                     LOAD, METRIC or READ before it is read (equivalent)
-default top   tile 15 flip-count enable widened                      the flip input is zero outside bit flipping (equivalent)
+                                                                     LOAD, METRIC or READ before it is read (argued)
+default top   tile 15 flip-count enable widened                      the flip input is zero outside bit flipping (argued)
 default top   store ``beat_q[1]`` stuck at 0 in the dropping branch  the beat count is 0 whenever beats are dropped
-                                                                     (equivalent)
+                                                                     (argued)
 default top   tile 14 flip count 0, 1, 3, 3                          only the high bit is read, and it is the same at every
-                                                                     count (equivalent)
+                                                                     count (argued)
 default top   tile 8 second minimum not reset at group 0             matters only when all 15 edges of a check are at magnitude
                                                                      15, which no vector reaches
 2       top   tile 12 flip-count enable on every posterior write     the flip input is zero outside bit flipping, and the load
-              (16)                                                   clears the count on every beat in either case (equivalent)
+              (16)                                                   clears the count on every beat in either case (argued)
 2       top   tile 4 metric busy set by a read command (20)          the tile then sums the next codeword's load beats into its
                                                                      metric, but the next METRIC command restarts the sum and
                                                                      the top reads metrics only after the guard that follows
-                                                                     that command (equivalent)
+                                                                     that command (argued)
 2       top   winner register loaded in every cycle (101)            after the comparison the tiles are halted and their status
                                                                      holds until the next LOAD, which clears the register, and
                                                                      where no tile is eligible the comparison gives the cleared
-                                                                     values (equivalent)
+                                                                     values (argued)
 2       tile  block 12 flip count of lane 10 never counts (102)      needs that bit to flip twice in the tile that is then
                                                                      chosen for min-sum; no pool codeword, and no change of up
                                                                      to three LLRs tried, reaches it
 2       tile  block 12 flip count of lane 15 stays 0 (107)           as above
 2       tile  lane 6 second minimum not reset at group 0 (106)       as the default draw's tile 8 survivor
-default tile  flip-count enable kept on while halted (10)            a tile is halted with bit flipping still selected only
+default tile  flip-count enable of block 2 kept on while halted (10) a tile is halted with bit flipping still selected only
                                                                      after a tile converged there, no min-sum follows, the
                                                                      counts are read only at the min-sum reseed, and the next
-                                                                     LOAD clears them (equivalent)
-default tile  metric busy not cleared after the fifth metric beat    as the second draw's top survivor (20) (equivalent)
+                                                                     LOAD clears them (argued)
+default tile  metric busy not cleared after the fifth metric beat    as the second draw's top survivor (20) (argued)
               (19)
-default tile  block 14 flip count of lane 8 never reaches 2 (30)     as the second draw's tile survivor (102); in the fault
-                                                                     model of tile 0 the bit flips twice before min-sum in 5
-                                                                     of the 2,022 pool runs in which tile 0 takes min-sum,
-                                                                     and the output is the same in each
+default tile  block 14 flip count of lane 8 never reaches 2 (30)     no release 1.0 vector reaches it, and ``survivors.hex``
+                                                                     record 1 shows it
 default tile  metric summed in every cycle, ``pending`` stuck at 1   the extra sum comes in the cycle before the first
               (91)                                                   re-broadcast beat, when no beat is selected, and every
                                                                      tile adds the same amount, so order and ties of the
-                                                                     metrics are kept (equivalent)
-default tile  block 11 flip count of lane 10 never counts (96)       as for 30 (3 of 2,022 runs)
-default tile  position not reset at group 0 (97)                     a stale position lasts only when all 15 edges of a check
+                                                                     metrics are kept (argued)
+default tile  block 11 flip count of lane 10 never counts (96)       as for 30, and ``survivors.hex`` record 2 shows it
+default tile  lane 9 position not reset at group 0 (97)              a stale position lasts only when all 15 edges of a check
                                                                      are at magnitude 15, where both minima are 15 and the
-                                                                     position chooses between equal values (equivalent)
-default tile  block 11 flip count of lane 5, bit 0 inverted at each  the reseed differs in 9 of the 2,022 pool runs that take
-              step (106)                                             min-sum, and the output is the same in each; no change
-                                                                     of that bit's LLR tried reaches it
+                                                                     position chooses between equal values (argued)
+default tile  block 11 flip count of lane 5, bit 0 inverted at each  as for 30, and ``survivors.hex`` record 3 shows it
+              step (106)
 ======= ===== ====================================================== ==========================================================
 
 The default tile draw's survivors were also run with each mutant written into tile 0 alone, in a copy
 of the RTL. Mutant 91 then fails run ``bf`` (``bf.hex`` record 2, the winner moves from tile 0 to
 tile 1), because it is equivalent only while every tile carries it. Mutant 10 changes no output,
 but fails the RTL's assertion that a halted tile's decoding state holds, which the mutant check
-does not read, since it takes the RTL without assertions. The others pass every run. A search with
-the fault model of tile 0 over all 3,200 pool codewords, four field settings and 17 settings of the
-counted bit's LLR found no record for 30, 96 or 106. Changes of two or three LLRs were not tried
-for them.
+does not read, since it takes the RTL without assertions. The others pass every run.
+
+The flip-count survivors 30, 96 and 106 are answered by the three records of
+``eco/cases/survivors.hex``, which ``eco/gen_survivors.py`` writes in the format of the vector
+files. The bench of release 1.1 sends them at the end of run ``axi``, and the bench and vector
+files of release 1.0 are unchanged. The tile's own mutant check still runs the release 1.0 bench,
+so its default draw keeps these three survivors, and the records were run against them as below. The records were found by ``model/search_survivors.py``,
+which models the mutant's flip counter in all sixteen tiles, as the mutant check places it. Each of
+the 3,200 pool codewords is taken under the four block rotations of the code's automorphism, so that
+every tile meets it in each block order, and bit flipping is run for bf fields 1 to 8. The decoder
+treats the lanes of a block alike, so a corner reached on any lane of the mutant's block is moved
+onto the mutant's lane by a cyclic shift of the circulants, which is also an automorphism of the
+code. Where a tile chosen for min-sum would then reseed the mutant's bit otherwise than the design,
+the shifted input is decoded with and without the mutant for ms fields 1 to 4. No LLR is changed.
+The search takes 14 minutes with its four worker processes (56 minutes of CPU).
+
+====== ============== =================== ======================== ==============
+Mutant Inputs         Reseeds that differ Runs with another output Pool codewords
+====== ============== =================== ======================== ==============
+30     12,800         7,161               28                       8
+96     12,800         8,324               42                       11
+106    12,800         13,688              88                       22
+====== ============== =================== ======================== ==============
+
+Reseeds and runs are counted once for each input, bf field, chosen tile and lane. The earlier
+search, with the fault in tile 0 alone and without rotations or shifts, found no such run. Because
+records were found without changes, changes of two or three LLRs were not searched.
+
+====== ====== ================================================== =========== ====== ===============================
+Record Mutant Input                                              Fields      Status With the mutant
+====== ====== ================================================== =========== ====== ===============================
+1      30     ``main`` pool 910, rotation 2, lanes shifted by 4  bf 8, ms 4  02     43, tile 4 converges
+2      96     ``main`` pool 1073, lanes shifted by 10            bf 8, ms 4  d3     02, tile 13 no longer converges
+3      106    ``minsum`` pool 15, lanes shifted by -3            bf 8, ms 4  02     c3, tile 12 converges
+====== ====== ================================================== =========== ====== ===============================
+
+With each change written into a copy of the RTL, where every tile carries it, the patched run
+``axi`` fails at that mutant's record with the status in the table, and it passes on the RTL. The
+records were also seen to fail in the sign-off's mutated netlists of 30, 96 and 106, sent from run
+``tiles`` of a trial copy of the bench. ``python3 eco/gen_survivors.py --check`` fails where the file differs from the
+records or where the fault model gives the design's output on one of them.
+
+Survivors 10, 19, 91 and 97 were each written into a copy of the tile's RTL, synthesized, and
+compared with the released RTL by the equivalence check in the form that ``make equivalence-tile``
+uses, with the tile's inputs free and ``scan_en`` held at 0. The budget was 15 minutes, and the same
+check proves the unchanged tile in 22 s. These runs are not a make target.
+
+====== ======================================================= ============================
+Mutant Result                                                  Run time
+====== ======================================================= ============================
+10     not equivalent, ``st_weight[0]`` differs                3 minutes
+19     not equivalent, ``st_metric_valid`` differs             1 minute
+91     not equivalent, ``st_metric[0]`` differs                1 minute
+97     no answer, no relation between the position registers   10 minutes, and 9 with the
+       was found                                               reset named
+====== ======================================================= ============================
+
+None was proved, so all four stay marked as argued. At the tile's ports 10, 19 and 91 change an
+output, because their arguments rest on what the top sends: a halt only after a tile has converged,
+metrics read only after the guard of the next METRIC command, and the same change in every tile.
+Mutant 97 needs no such condition, but its proof needs the invariant that a stale position comes
+only with equal minima, which the check did not find.
 
 Coverage over all runs (run ``top_s1``) is 99.2% of lines and 98.6% of branches (bars 90%). Four
 branches are not reached: ``kiosk_axil_regs.sv`` line 113 and ``kiosk_control.sv`` lines 163, 179
