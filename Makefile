@@ -204,15 +204,18 @@ $(BUILD)/layout.png: $(BUILD)/kiosk_top/final.def $(BUILD)/kiosk_tile/final.def 
 layout-picture: $(BUILD)/layout.png
 
 # checks across the hierarchy, on both levels' final netlists and parasitics
-FLAT_INPUTS := $(foreach level,kiosk_tile kiosk_top,$(BUILD)/$(level)/final.odb) signoff/flat_design.tcl
+# FLAT_TOP names another top layout over the same tile, FLAT_CHECKS a folder for its results
+FLAT_TOP ?= $(BUILD)/kiosk_top
+export FLAT_TOP
+FLAT_CHECKS ?= $(BUILD)/checks
+FLAT_INPUTS = $(BUILD)/kiosk_tile/final.odb $(FLAT_TOP)/final.odb signoff/flat_design.tcl
 clock-insertion: $(FLAT_INPUTS) signoff/clock_insertion.py
-	@mkdir -p $(BUILD)/checks
+	@mkdir -p $(FLAT_CHECKS)
 	python3 signoff/clock_insertion.py --timer "$(LAYOUT)" --libs "$(call corner_libs,SS)" \
-	  --out $(BUILD)/checks/clock_insertion.tsv
+	  --out $(FLAT_CHECKS)/clock_insertion.tsv
 # a fault test can take one mode and corner, and a folder of its own
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
-FLAT_CHECKS ?= $(BUILD)/checks
 flat-timing: $(FLAT_INPUTS) signoff/flat_timing.tcl
 	@mkdir -p $(FLAT_CHECKS)
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -223,24 +226,32 @@ flat-timing: $(FLAT_INPUTS) signoff/flat_timing.tcl
 	  grep -q "^flat timing $$mode $$corner: setup" $$log || status=1; \
 	  grep "^flat timing" $$log || tail -5 $$log; \
 	done; done; exit $$status
-vt-mix: $(BUILD)/kiosk_tile/final.def $(BUILD)/kiosk_top/final.def
+vt-mix: $(BUILD)/kiosk_tile/final.def $(FLAT_TOP)/final.def
 	python3 signoff/vt_mix.py $^
 
 # every level to GDS, then sign-off of each, one at a time for memory, and the checks across the hierarchy
 # The layout keeps THREADS, so that it repeats; the sign-off runs may take more jobs.
-# SIGNOFF_FLAGS=--release applies the release bars to both runs.
+# SIGNOFF_FLAGS=--release applies the release bars to every run. Release 1.1, the ECO on the top,
+# is signed off after release 1.0, whose tile run its levels check reads.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
-signoff: tile top
+RELEASE_1_1 = FLAT_TOP=$(BUILD)/kiosk_top_eco FLAT_CHECKS=$(BUILD)/1.1/checks SCAN_OUT=$(BUILD)/1.1/scan \
+  SCAN_TOP_NETLIST=$(BUILD)/kiosk_top_eco/final.v HALT_OUT=$(BUILD)/1.1/halt HALT_RTL="$(ECO_TOP_RTL)"
+signoff: tile top eco-layout $(BUILD)/kiosk_top_eco/final.gds eco-synth
 	@status=0; \
 	signoff run signoff/kiosk_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_tile -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/kiosk_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_top -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory clock-insertion || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory vt-mix || status=1; \
-	$(MAKE) --no-print-directory check-scan || status=1; \
-	$(MAKE) --no-print-directory check-halt || status=1; \
+	signoff run signoff/kiosk_top_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_top_eco -j $(SIGNOFF_JOBS) || status=1; \
+	for check in clock-insertion flat-timing vt-mix check-scan check-halt; do \
+	  echo "release 1.0: $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	  echo "release 1.1: $$check"; $(MAKE) --no-print-directory $$check $(RELEASE_1_1) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory equivalence-eco || status=1; \
 	exit $$status
+
 include check.mk
 include tests/scan.mk
 include views.mk
+include eco/eco.mk
+include eco/check.mk
+include eco/layout.mk

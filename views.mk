@@ -5,6 +5,12 @@ VIEW_LEVELS := kiosk_tile kiosk_top
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
+# release 1.1 changes the top alone: its views are made again from the ECO's layout into a folder of
+# their own, beside the tile views, which both releases share
+VIEW_RELEASE ?= 1.0
+kiosk_tile_VIEW_RESULTS ?= $(BUILD)/kiosk_tile
+kiosk_top_VIEW_RESULTS ?= $(BUILD)/kiosk_top
+
 # the layer on which the next level's grid meets each level's supply pins
 kiosk_tile_SUPPLY_LAYER := M6
 kiosk_top_SUPPLY_LAYER := M9
@@ -21,7 +27,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/,$(foreach row,$(view_rows),$(firstword $(sub
 corner_macro_libs = $(if $(filter kiosk_top,$(1)),$(BUILD)/kiosk_tile/kiosk_tile_$(2).lib)
 
 # one layout session of the hand-off script; arguments: level, settings, log name
-handoff = mkdir -p $(VIEWS) $(HANDOFF) && LEVEL=$(1) RESULTS=$(BUILD)/$(1) VIEWS=$(VIEWS) \
+handoff = mkdir -p $(VIEWS) $(HANDOFF) && LEVEL=$(1) RESULTS=$($(1)_VIEW_RESULTS) VIEWS=$(VIEWS) \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" $(2) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$(3).log 2>&1 \
   || { tail -20 $(HANDOFF)/$(3).log; false; }
 one_corner = CORNER=$(2) LIB_FILES="$(call corner_libs,$(2))" MACRO_LIBS="$(call corner_macro_libs,$(1),$(2))" \
@@ -29,26 +35,29 @@ one_corner = CORNER=$(2) LIB_FILES="$(call corner_libs,$(2))" MACRO_LIBS="$(call
 slow_and_fast = LIB_FILES="$(call corner_libs,SS)" MACRO_LIBS="$(call corner_macro_libs,$(1),SS)" \
   FAST_LIB_FILES="$(call corner_libs,FF)" FAST_MACRO_LIBS="$(call corner_macro_libs,$(1),FF)"
 
-.PHONY: views check-views
-views: $(VIEWS)/manifest.tsv
+.PHONY: views check-views views-1.1
+views: $(VIEWS)/manifest.tsv $(if $(filter 1.0,$(VIEW_RELEASE)),views-1.1)
+views-1.1:
+	$(MAKE) --no-print-directory views VIEW_RELEASE=1.1 VIEWS=$(VIEWS)/1.1 HANDOFF=$(HANDOFF)/1.1 \
+	  kiosk_top_VIEW_RESULTS=$(BUILD)/kiosk_top_eco
 check-views: $(HANDOFF)/views.checked
 
 define view_rules
-$(VIEWS)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(VIEWS)/$(1).gds: $($(1)_VIEW_RESULTS)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $$< $$@
-$(VIEWS)/$(1).v: $(BUILD)/$(1)/final.v
+$(VIEWS)/$(1).v: $($(1)_VIEW_RESULTS)/final.v
 	@mkdir -p $(VIEWS)
 	cp $$< $$@
 
 # the final stage's parasitics serve the slow corner
-$(VIEWS)/$(1)_SS.spef: $(BUILD)/$(1)/final.spef
+$(VIEWS)/$(1)_SS.spef: $($(1)_VIEW_RESULTS)/final.spef
 	@mkdir -p $(VIEWS)
 	cp $$< $$@
-$(VIEWS)/$(1)_%.spef: $(BUILD)/$(1)/final.odb $$($(1)_MACRO_LEFS) flow/handoff.tcl
+$(VIEWS)/$(1)_%.spef: $($(1)_VIEW_RESULTS)/final.odb $$($(1)_MACRO_LEFS) flow/handoff.tcl
 	$$(call handoff,$(1),VIEW=spef $$(call one_corner,$(1),$$*),$(1)_spef_$$*)
 
-$(VIEWS)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb constraints/$(1)/%.sdc $$($(1)_MACRO_LEFS) \
+$(VIEWS)/$(1)_%.sdc: $($(1)_VIEW_RESULTS)/final.odb constraints/$(1)/%.sdc $$($(1)_MACRO_LEFS) \
     $$(call corner_macro_libs,$(1),SS) $$(call corner_macro_libs,$(1),FF) flow/handoff.tcl
 	$$(call handoff,$(1),VIEW=sdc MODE=$$* $$(call slow_and_fast,$(1)),$(1)_sdc_$$*)
 endef
@@ -66,9 +75,9 @@ $(VIEWS)/kiosk_tile_%.lib: $(BUILD)/kiosk_tile/kiosk_tile_%.lib
 $(HANDOFF)/kiosk_top.sdc: constraints/kiosk_top/func.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
-$(VIEWS)/kiosk_top.lef: $(BUILD)/kiosk_top/final.odb $(kiosk_top_MACRO_LEFS) flow/handoff.tcl
+$(VIEWS)/kiosk_top.lef: $(kiosk_top_VIEW_RESULTS)/final.odb $(kiosk_top_MACRO_LEFS) flow/handoff.tcl
 	$(call handoff,kiosk_top,VIEW=lef $(call one_corner,kiosk_top,SS),kiosk_top_lef)
-$(VIEWS)/kiosk_top_%.lib: $(BUILD)/kiosk_top/final.odb $(HANDOFF)/kiosk_top.sdc $(kiosk_top_MACRO_LEFS) \
+$(VIEWS)/kiosk_top_%.lib: $(kiosk_top_VIEW_RESULTS)/final.odb $(HANDOFF)/kiosk_top.sdc $(kiosk_top_MACRO_LEFS) \
     $(BUILD)/kiosk_tile/kiosk_tile_%.lib flow/handoff.tcl
 	$(call handoff,kiosk_top,VIEW=lib VIEW_SDC=$(HANDOFF)/kiosk_top.sdc $(call one_corner,kiosk_top,$*),kiosk_top_lib_$*)
 
@@ -100,10 +109,11 @@ $(HANDOFF)/views.checked: $(VIEW_FILES) flow/check_views.tcl flow/check_gds.py
 	touch $@
 
 $(VIEWS)/manifest.tsv: $(HANDOFF)/views.checked
-	@printf 'file\tkind\tlevel\tcorner_or_mode\tbytes\tsha256\n' > $@.part
+	@printf 'file\tkind\tlevel\tcorner_or_mode\trelease\tbytes\tsha256\n' > $@.part
 	@for row in $(view_rows); do \
 	  set -- $$(echo $$row | tr : ' '); \
-	  printf '%s\t%s\t%s\t%s\t%s\t%s\n' $$1 $$2 $$3 $$4 $$(stat -c %s $(VIEWS)/$$1) $$(sha256sum $(VIEWS)/$$1 | cut -d' ' -f1); \
+	  printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $$1 $$2 $$3 $$4 $(VIEW_RELEASE) $$(stat -c %s $(VIEWS)/$$1) \
+	    $$(sha256sum $(VIEWS)/$$1 | cut -d' ' -f1); \
 	done >> $@.part
 	@mv $@.part $@
-	@cut -f1-5 $@ | column -t
+	@cut -f1-6 $@ | column -t

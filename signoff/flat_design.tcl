@@ -4,11 +4,15 @@ set_thread_count $::env(THREADS)
 foreach lib $::env(FLAT_LIB_FILES) {
   read_liberty $lib
 }
+set top_results build/kiosk_top
+if {[info exists ::env(FLAT_TOP)]} {
+  set top_results $::env(FLAT_TOP)
+}
 read_verilog build/kiosk_tile/final.v
-read_verilog build/kiosk_top/final.v
+read_verilog $top_results/final.v
 link_design kiosk_top
 
-read_spef build/kiosk_top/final.spef
+read_spef $top_results/final.spef
 foreach inst [get_cells -filter "ref_name == kiosk_tile" *] {
   read_spef -path [get_full_name $inst] build/kiosk_tile/final.spef
 }
