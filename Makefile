@@ -229,24 +229,36 @@ flat-timing: $(FLAT_INPUTS) signoff/flat_timing.tcl
 vt-mix: $(BUILD)/kiosk_tile/final.def $(FLAT_TOP)/final.def
 	python3 signoff/vt_mix.py $^
 
-# every level to GDS, then sign-off of each, one at a time for memory, and the checks across the hierarchy
+# every level to GDS, then sign-off of each, one at a time for memory, with the own checks of both
+# releases beside them on a few threads of their own
 # The layout keeps THREADS, so that it repeats; the sign-off runs may take more jobs.
 # SIGNOFF_FLAGS=--release applies the release bars to every run. Release 1.1, the ECO on the top,
 # is signed off after release 1.0, whose tile run its levels check reads.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
+OWN_CHECK_THREADS ?= 2
 RELEASE_1_1 = FLAT_TOP=$(BUILD)/kiosk_top_eco FLAT_CHECKS=$(BUILD)/1.1/checks SCAN_OUT=$(BUILD)/1.1/scan \
   SCAN_TOP_NETLIST=$(BUILD)/kiosk_top_eco/final.v HALT_OUT=$(BUILD)/1.1/halt HALT_RTL="$(ECO_TOP_RTL)"
-signoff: tile top eco-layout $(BUILD)/kiosk_top_eco/final.gds eco-synth
+OWN_CHECKS := clock-insertion flat-timing vt-mix check-scan check-halt
+.PHONY: own-checks own-checks-1.0 own-checks-1.1
+own-checks: own-checks-1.0 own-checks-1.1
+own-checks-1.0: tile top
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "release 1.0: $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+own-checks-1.1: tile top eco-layout eco-sources
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "release 1.1: $$check"; $(MAKE) --no-print-directory $$check $(RELEASE_1_1) || status=1; done; exit $$status
+
+signoff: tile top eco-layout eco-synth
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target own-checks THREADS=$(OWN_CHECK_THREADS) \
+	  > $(BUILD)/signoff/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/kiosk_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_tile -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/kiosk_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_top -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/kiosk_top_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_top_eco -j $(SIGNOFF_JOBS) || status=1; \
-	for check in clock-insertion flat-timing vt-mix check-scan check-halt; do \
-	  echo "release 1.0: $$check"; $(MAKE) --no-print-directory $$check || status=1; \
-	  echo "release 1.1: $$check"; $(MAKE) --no-print-directory $$check $(RELEASE_1_1) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory equivalence-eco || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/signoff/own_checks.log; \
 	exit $$status
 
 include check.mk

@@ -26,3 +26,17 @@ kiosk_top,setup_slack_ns,0.05886
 kiosk_top,synth_cells,10748
 kiosk_top,timed_endpoints,26224
 kiosk_top,wire_length_um,868580
+kiosk_top_eco,bench_max_latency_cycles,303
+kiosk_top_eco,cell_area_um2,4830.31
+kiosk_top_eco,core_area_um2,182564
+kiosk_top_eco,die_area_um2,186280
+kiosk_top_eco,excepted_endpoints,8
+kiosk_top_eco,exceptions,6
+kiosk_top_eco,hold_slack_ns,0.011055
+kiosk_top_eco,max_delays_ns,0.5
+kiosk_top_eco,period_ns,1
+kiosk_top_eco,power_mw,49.9687
+kiosk_top_eco,setup_slack_ns,0.05886
+kiosk_top_eco,synth_cells,10381
+kiosk_top_eco,timed_endpoints,26224
+kiosk_top_eco,wire_length_um,869212
