@@ -132,3 +132,65 @@ Second review
      - The clear is held pending in the AXI domain until the core is out of reset and has taken it,
        and the write response is given only then.
      - bench run ``resets``
+
+Release 1.1 change
+------------------
+
+The metal-only change of release 1.1 (MINSUM counting the codewords that min-sum found, and the
+REVISION register) was read against the plan of the change before it was made. The findings below
+were fixed in the plan, and each has the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The release 1.0 run ``axi`` reads 0x020 as an unlisted address expecting 0, and its read
+       checker rejects any other value, so it fails on REVISION.
+     - high
+     - The patch moves that read to 0x02C and teaches the checker REVISION, and says so. Every
+       other run keeps its stimulus.
+     - the patched run ``axi`` on the patched RTL (sign-off bench) and on the ECO netlist
+       (sign-off gatesim), ``runs/08-eco.rst``
+   * - E2
+     - CI already took 21 to 23 minutes against an aim of 20, so a second mutant or coverage run
+       of the patched design would push it further.
+     - medium
+     - CI adds the patched bench alone (``make check-bench-eco``), and the ECO configuration's
+       mutants and coverage run in ``make signoff``.
+     - the time of ``make check-bench-eco``, ``runs/08-eco.rst``
+   * - E3
+     - Copying the changed registers' cones from a new synthesis into the layout adds cells, which
+       a metal-only change cannot have.
+     - medium
+     - The gate-level difference alone is derived and mapped onto spare cells by script.
+     - sign-off frozen check (cells added, removed, moved and resized 0) and equiv and rtl against
+       the patched RTL and its synthesis, ``runs/08-eco.rst``
+   * - E4
+     - MINSUM also counts a min-sum miscorrection, a valid codeword other than the one written,
+       which firmware could take for a correct decode.
+     - low
+     - The interface says so, because the block cannot tell the two apart.
+     - interface, Status and counters; the patched run ``axi`` counts a miscorrection record of
+       ``eco/cases/minsum.hex`` by its status
+   * - E5
+     - The scan chain order was given two ways: the interface had the tiles first and a chain that
+       may invert, the integration notes had the top's flops first and no chain inverting.
+     - low
+     - The scan report prints each chain's order, and both documents give what the release
+       build's report shows: tiles 0 to 15, then 500 top flops, with no chain inverting end to end.
+     - ``make check-scan`` (``build/scan/chains.log``)
+   * - E6
+     - Three tile mutant survivors of the default draw were listed as unreached flip-count corners
+       without a search over changed inputs, and four as equivalent without a proof.
+     - low
+     - A search under the code's automorphism found a record for each of the three, now sent by
+       the patched run ``axi``. The equivalence check proved none of the four, which are marked as
+       argued.
+     - ``model/search_survivors.py``, ``eco/gen_survivors.py --check``; verification, Mutants
+       and coverage
