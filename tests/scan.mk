@@ -28,7 +28,7 @@ $(SCAN_OUT)/chains.args: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_OUT)/ce
 
 # The tile is verilated once for all sixteen copies. Its block makefile is made on its own first,
 # because the generated hierarchy makefile can verilate the block twice at once under -j.
-SCAN_SOURCES := tests/scan/hierarchy.vlt $(SCAN_OUT)/cells.v tb/cells/ICGx1_ASAP7_75t_R.sv \
+SCAN_SOURCES := tests/scan/hierarchy.vlt $(SCAN_OUT)/cells.v $(sort $(wildcard tb/cells/ICGx1_*.sv)) \
   $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan/kiosk_scan_tb.sv
 $(SCAN_OUT)/obj/Vkiosk_scan_tb: $(SCAN_SOURCES)
 	rm -rf $(SCAN_OUT)/obj
