@@ -43,3 +43,13 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.def flow/gds_merge.py $(kiosk_top_MACRO_L
 	  -rd cells="$(abspath $(kiosk_top_MACRO_GDS)) $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*_220121a.gds)" \
 	  > $(ECO_OUT)/gds.log 2>&1 || { tail -20 $(ECO_OUT)/gds.log; rm -f $@; false; }
 	tail -1 $(ECO_OUT)/gds.log
+
+# the read-data decode's clusters and their new wires, west of tile 0 and tile 4
+.PHONY: eco-picture
+eco-picture: $(ECO_OUT)/eco.png
+$(ECO_OUT)/eco.png: $(ECO_OUT)/final.def $(ECO_OUT)/patch.txt eco/picture.tcl
+	MACRO_LEFS="$(kiosk_top_MACRO_LEFS)" PICTURE_DEF=$(ECO_OUT)/final.def PICTURE_AREA="0 30 60 140" \
+	  PICTURE_NETS="$$(grep -o 'eco_[a-z0-9_]*' $(ECO_OUT)/patch.txt | sort -u | tr '\n' ' ')" \
+	  PICTURE_CELLS="$$(awk '/^spare/ {print $$1}' $(ECO_OUT)/patch.txt | tr '\n' ' ')" \
+	  PICTURE_RESOLUTION=0.08 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit eco/picture.tcl \
+	  > $(ECO_OUT)/picture.log 2>&1 || { tail -5 $(ECO_OUT)/picture.log; false; }
