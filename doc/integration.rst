@@ -10,9 +10,11 @@ Views
 -----
 
 ``make views`` builds the hand-off views of both levels from the routed layouts into ``build/views/``,
-reads each one back, and lists every file in ``manifest.tsv`` with its kind, level, corner or mode, size
-and SHA-256. ``LEVEL`` stands for ``kiosk_tile`` or ``kiosk_top``, and the views name no file outside
-the folder.
+reads each one back, and lists every file in ``manifest.tsv`` with its kind, level, corner or mode,
+release, size and SHA-256. ``LEVEL`` stands for ``kiosk_tile`` or ``kiosk_top``, and the views name
+no file outside the folder. The views of release 1.0 lie in ``build/views/`` and those of release
+1.1 in ``build/views/1.1/``, each folder with its own manifest. Release 1.1 changes the top alone,
+so its tile views have the same bytes as release 1.0's.
 
 =========== ======================================= ==================================================
 View        Files                                   Contents
@@ -197,6 +199,25 @@ up to four inputs into a path, or patch a select, and a state element can be mad
 cross-coupled NAND2 cells. It is routed on the existing metal layers, and the change's inputs are
 lifted off the tie net.
 
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only change of the top. It is built from spare cells of release 1.0, so its
+cells, placement, pins, abstract, clock tree and tiles are those of release 1.0. Of the masks, M2,
+M3 and the vias V1 and V2 of the top change, and every other layer keeps its shapes. The top's
+GDS, netlist, SPEF, Liberty and LEF views are new. The LEF has the same 696 pins, and its
+obstructions differ on M2 and M3 where the new wires run. The SDC views and all tile views have
+the same bytes as release 1.0's.
+For software, MINSUM counts only the codewords that the min-sum phase found, and REVISION at 0x020
+tells the releases apart (interface, Release 1.0).
+
+Every figure of this document holds for release 1.1 as measured for release 1.0. The ECO's own
+sign-off (run 51) and own checks gave the same setup, hold and shift slack, port skew, clock
+insertion and skew, flat timing, SLVT share, IR drop, scan chains and halt latency, and power at
+TT rose from 49.96 to 49.97 mW. The new read paths from ``s_axil_araddr`` keep +55.3 ps of hold at
+FF and +218.5 ps of setup at SS at worst. Of the 416 spare cells of the top, 16 in clusters 1, 2, 10
+and 21 are used, so 400 remain for a later change, and none of the tile's.
+
 Figures
 -------
 
@@ -205,3 +226,7 @@ SIGNOFF_FLAGS=--release`` from a clean checkout, which ran the sign-off command 
 (runs 47 and 48 of the run table) and the project's own checks (``make clock-insertion``,
 ``make flat-timing``, ``make check-scan``, ``make check-halt``). The pins are counted from the top's
 final DEF of that run.
+
+The release 1.1 figures come from the same command at commit ``05254eb`` (release 1.1), which
+built release 1.0 again to its recorded bytes and then the ECO, and signed off the tile, the
+release 1.0 top and the ECO (runs 49, 50 and 51), with the own checks of both releases.

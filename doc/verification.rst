@@ -40,7 +40,12 @@ reads twelve aliases of 0x020 (each one-bit neighbour and 0xC20) as 0, and count
 of ``eco/cases/minsum.hex`` (min-sum found three times, once a miscorrection, failed twice, and
 off three times) across a counter clear and an AXI reset. It ends with the three records of
 ``eco/cases/survivors.hex`` described below. The 1.1 vectors are written by ``eco/gen_cases.py``
-and ``eco/gen_survivors.py``, and ``tests/cases`` is unchanged.
+and ``eco/gen_survivors.py``, and ``tests/cases`` is unchanged. On the ECO configuration the
+default mutant draw caught 27 of 30 and 17 of 20 (run 51), and a second draw (``--seed 2``) 28 of 30
+and 19 of 20. Neither draw placed a mutant in the changed logic, so eight were made by hand (the
+min-sum event as bit 1 and not bit 0, bit 0 alone and stuck at 0, REVISION's value as 0x10 and
+0x111, its address as 0x021 and 0x420, and a decode of address bits 7:0 alone), and the patched run
+``axi`` caught each of them.
 
 The twelve runs take about 19 s of CPU together in Verilator, and the worst latency measured by
 ``workload`` is 303 cycles against the limit of 400. ``make check`` also runs ``resets_core``,
@@ -241,7 +246,24 @@ Check                            Contents
 ``tests/test_scan_chains.py``    the scan chain tracer on two small netlists: tiles then the top's
                                  flops pass, the top's flops ahead of the tile fail
 equivalence                      the tile's netlist after global placement against the RTL
+``make equivalence-eco``         the ECO's final netlist against the patched RTL, with the
+                                 resets held for eight cycles and ``scan_en`` at 0; it gives no
+                                 answer (exit 2), as on the release 1.0 top, and is not part of
+                                 ``make signoff``
+``eco/gen_cases.py --check``,    the 1.1 vector files against a fresh run of their generators,
+``eco/gen_survivors.py --check`` in ``make check``; each seen to fail on an edited file
 ================================ ==============================================================
+
+The top's equivalence leaves 282 registers of the reference unknown, with no relation found
+within its budget of 1,500 s, on the release 1.0 top as on the ECO, in its replace mode with the
+resets named and in its settled mode. A likely cause, not pursued further, is that the 182 flops
+of the AXI domain, the register bank among them, run on a clock that a register makes from
+``clk``, while the check counts the ticks of input ports only. With registers paired by name it refuses the reference's unnamed
+registers. Sign-off's equiv (against the patched synthesis) and rtl (against the patched RTL)
+compare the ECO register by register and pass, and they stand as the release 1.1 equivalence.
+
+The 1.1 scan check traces and shifts the ECO's final netlist, whose clock gates are the LVT cell,
+so ``tb/cells`` models both clock gate flavours.
 
 ``make check-scan`` (``tests/scan/``) shifts a pattern through all ten chains of the placed
 netlists, the sixteen tile copies included, with the AXI clock made from ``axi_phase`` as in shift

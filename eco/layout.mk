@@ -44,7 +44,7 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.def flow/gds_merge.py $(kiosk_top_MACRO_L
 	  > $(ECO_OUT)/gds.log 2>&1 || { tail -20 $(ECO_OUT)/gds.log; rm -f $@; false; }
 	tail -1 $(ECO_OUT)/gds.log
 
-# the read-data decode's clusters and their new wires, west of tile 0 and tile 4
+# the read-data decode's clusters and their new wires, beside tile 0
 .PHONY: eco-picture
 eco-picture: $(ECO_OUT)/eco.png
 $(ECO_OUT)/eco.png: $(ECO_OUT)/final.def $(ECO_OUT)/patch.txt eco/picture.tcl

@@ -58,11 +58,14 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 46  top      whole sign-off, recorded       sign-off      \+58.9  0      11.1  ..        0     4830    33464
 47  tile     release 1.0                    sign-off      \+28.4  0      8.7   ..        0     5255    31547
 48  top      release 1.0                    sign-off      \+58.9  0      11.1  ..        0     4830    33464
+49  tile     release 1.1, make signoff      sign-off      \+28.4  0      8.7   ..        0     5255    31547
+50  top      release 1.1, release 1.0 top   sign-off      \+58.9  0      11.1  ..        0     4830    33464
+51  top      release 1.1, metal-only ECO    sign-off      \+58.9  0      11.1  ..        0     4830    33464
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
 ``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 17 in
 ``03-back-end.rst``, runs 18 to 35 in ``05-full-pass.rst``, runs 36 to 46 in ``06-spares-and-closure.rst``, runs 47 and 48 in
-``07-release.rst``. Sign-off hold is the worst over the corners
+``07-release.rst``, runs 49 to 51 in ``08-eco.rst``. Sign-off hold is the worst over the corners
 (FF); DRC is the router's count, and the sign-off deck's count in rows 11 and 24 on. Run 18 was also
 routed to see its cost (setup +10.9 ps, 34,543 cells) and then replaced by run 19.

@@ -29,18 +29,73 @@ Both levels are signed off at the specification's targets. The record is `runs/0
 (runs 47 and 48 of `runs/table.rst`), and the figures below come from that run where the table
 names no other.
 
+## Release 1.1
+
+Release 1.1 is commit `05254eb`. It changes the register bank as a metal-only ECO on the release
+1.0 top, built from the top's spare cells (`runs/08-eco.rst`):
+
+- For software, MINSUM (0x018) counts the outputs with status bits 1 and 0 both set, that is the
+  codewords that the min-sum phase found, a min-sum miscorrection included. REVISION (0x020) reads
+  0x00000011, where release 1.0 reads 0 (`doc/interface.rst`).
+- For the chip, the top's M2, M3, V1 and V2 masks change. Cells, placement, pins, the clock tree,
+  every other layer and the tiles are those of release 1.0.
+
+The change is `eco/kiosk_1.1.patch`, applied by make to a copy of the RTL and bench, and the ECO is
+a scripted stage on the released layout (`make eco-layout`). At that commit, from a clean checkout,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0 to its recorded bytes and then the ECO,
+and ran the sign-off command on all three configurations:
+
+    SIGNOFF PASS kiosk_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS kiosk_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS kiosk_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The last is release 1.1, signed off at the specification's targets with cells added, removed,
+moved and resized all 0 and 36 nets rerouted. The record is `runs/08-eco.rst` (runs 49 to 51), and
+`make views` wrote the 1.1 top views into `build/views/1.1` beside release 1.0's.
+
+![The ECO's spare clusters beside tile 0 with the new M2 and M3 nets](doc/eco_1.1.png)
+
+The picture shows the address decode's spare clusters beside tile 0 with only the ECO's nets
+drawn (`make eco-picture`). The figures of release 1.1 (run 51 and the own checks of the same
+run) beside release 1.0's:
+
+| Target | Limit | 1.0 | 1.1 |
+|---|---|---|---|
+| Core clock, setup at SS | 1.0 ns, 5% OCV, 30 ps | +58.9 ps, flat +21.3 ps | +58.9 ps, flat +21.3 ps |
+| Hold, worst corner (FF) | 8 ps uncertainty | +11.1 ps, flat +10.1 ps | +11.1 ps, flat +10.1 ps |
+| Hold on the new address paths (FF) | met | none | +55.3 ps at worst |
+| Scan shift, 100 MHz | met | +0.40 ns | +0.40 ns |
+| Port skew at the top | 50 ps | 40.0 ps | 40.0 ps |
+| Clock insertion, core / AXI | 595 / 714 ps | 551.0 / 538.2 ps | 551.0 / 538.2 ps |
+| Skew across the block | 100 ps | 89.2 ps | 89.2 ps |
+| SLVT share | at most 25% | 0% | 0% |
+| Static IR drop at the top | 2.0% | 0.748% | 0.748% |
+| Power at TT, workload | none | 49.96 mW | 49.97 mW |
+| Halt latency | 3 cycles | 3 cycles | 3 cycles |
+| Scan chains | every chain shifts | 10 of 10 | 10 of 10 |
+| Mutants caught, default draw | 85% and 70% | 90% and 85% | 90% and 85% |
+| Coverage | 90% | 99.2% / 98.6% | 99.2% / 98.6% |
+| Cells added, removed, moved, resized | 0 | .. | 0, 0, 0, 0 |
+| Nets rerouted, layers changed | none | .. | 36; M2, M3, V1, V2 |
+| DRC, LVS | stock block's classes only | pass | pass |
+
 ## Status
 
-Closed: both levels with ECO spare cells, signed off at release, with the project's own checks
-across the hierarchy within their limits and `signoff/pending` empty. RTL freeze is declared at
-commit `8c5feab`, and no RTL change was made since. Open:
+Closed: both levels with ECO spare cells, signed off at release 1.0, and release 1.1 signed off as
+a metal-only ECO of the top, with the project's own checks of both releases within their limits and
+`signoff/pending` empty. The release 1.0 RTL was frozen at commit `8c5feab` and has not changed,
+and the 1.1 change lives in `eco/kiosk_1.1.patch`. Open:
 
 - Thin margins: hold at FF is +8.7 ps in the tile and +11.1 ps at the top, beyond the 8 ps of
   uncertainty already taken, and the top's port skew is 40.0 ps against 50.
 - The DRC deck judges a sample of windows at each run. Four more draws of the tile and two of the
-  top passed on the same layout bytes before the release, and were not repeated at it.
+  1.0 top passed on the same layout bytes before release 1.0. For the ECO,
+  one more draw (`--seed 2`) passed, and a second was stopped part way and not completed.
+- The equivalence check of the top's netlist against its RTL (`make equivalence-eco`) gives no
+  answer on either release, and is not part of `make signoff`. Sign-off's equiv and rtl checks stand
+  for it (`doc/verification.rst`, Project checks).
 - The mutant survivors of each draw are listed, with the reason each is not seen, in
-  `doc/verification.rst`.
+  `doc/verification.rst`. Four tile survivors remain argued, without a proof.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,6 +134,7 @@ comes from the floorplan check of the same layout.
 | `rtl/` | SystemVerilog: `common/`, `tile/`, `top/` |
 | `tb/` | self-checking top-level testbench and models of the instantiated kit cells |
 | `tests/` | the model's self-checks and the generated vectors in `tests/cases/` |
+| `eco/` | release 1.1: the RTL and bench patch, its vectors and their generators, and the ECO's scripts |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | stage scripts and settings by stage, floorplan and check scripts |
 | `tools/` | the tool commands, the synthesis script and the tools' versions (see `tools/README.rst`) |
@@ -91,16 +147,19 @@ The test command, which CI runs on every landing:
 
     make check
 
-It runs the model's self-checks, the bench and its mutants through the sign-off command, the tile
+It runs the model's self-checks, the bench and its mutants through the sign-off command, the
+patched bench of release 1.1, the tile
 through global placement with its constraint, supply, floorplan and equivalence checks, and the
 early sign-off of both levels. `make tile top` builds both levels, and
 a stage is rebuilt only when the content of its inputs changes. `make all` builds both levels
-to GDS, and `make signoff` rebuilds them and runs the sign-off command on both levels and the
-project's own checks across the hierarchy (clock insertion, flat timing, SLVT share, scan shift and
-halt latency). `THREADS` (8 by default, as every recorded layout was built) pins the layout's
+to GDS, `make eco-layout` builds release 1.1's ECO on the release 1.0 top, and `make signoff`
+rebuilds all three and runs the sign-off command on the tile, the 1.0 top and the ECO, with the
+project's own checks across the hierarchy for both releases (clock insertion, flat timing, SLVT
+share, scan shift and halt latency). `THREADS` (8 by default, as every recorded layout was built) pins the layout's
 threads, so a plain `make all` repeats the recorded bytes; `SIGNOFF_JOBS` gives the sign-off runs
 more jobs, and `SIGNOFF_FLAGS=--release` applies the release bars. `make views` writes the
-hand-off views into `build/views` (`doc/integration.rst`), and `make layout-picture` draws the
+hand-off views of release 1.0 into `build/views` and those of release 1.1 into `build/views/1.1`
+(`doc/integration.rst`), and `make layout-picture` draws the
 floorplan picture above into `build/layout.png`. CI
 runs `make -j 8 -k --output-sync=target check THREADS=4`, its parts side by side.
 
