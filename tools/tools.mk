@@ -15,7 +15,13 @@ export REPAIR_DESIGN_ARGS := -case_ports
 # The scan outputs are taken off both designs and scan_en is held low, so the chains are not compared.
 # eqcheck refuses paths through the build link and inputs in its own folder, so it runs in the real folder.
 # arguments: level, netlist, rtl files, black boxes, clock ports, the build folder if not the level's,
-# and the reset ports held for the first cycles, where registers without a reset make the states differ
+# the reset ports held for the first cycles, where registers without a reset make the states differ,
+# and the clock buffer of a clock that a register makes
+# eqcheck follows clocks from input ports only, so a register-made clock leaves its registers unknown and
+# keeps the synthesis stages from guiding the proof. The buffer's input is cut to the port cut_clock in the
+# reference, the netlist and every stage, and the net that fed it is compared at the new output cut_source.
+# The domain then runs on a free clock, which covers the divided one, and the register that makes the
+# clock is still compared.
 define equivalence
 	rm -rf $(BUILD)/$(or $(6),$(1))/eqcheck
 	mkdir -p $(BUILD)/$(or $(6),$(1))/eqcheck/in
@@ -25,6 +31,7 @@ define equivalence
 	perl -0pe 's{^(module\s+\w+\s*\()(.*?)\);}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ");"}sme; \
 	  s{^(\s*)output(\s*\[[^\]]*\])?\s*scan_out;}{$$1wire$$2 scan_out;}m' $(2) > $(BUILD)/$(or $(6),$(1))/eqcheck/in/netlist.v
 	cp -r $(BUILD)/$(or $(6),$(1))/synth.stages $(BUILD)/$(or $(6),$(1))/eqcheck/in/stages
+	$(if $(8),$(call equivalence_clock_cut,$(8),$(BUILD)/$(or $(6),$(1))/eqcheck/in))
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -35,8 +42,8 @@ define equivalence
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(5),'$(clock)'))]" \
-	  $(if $(word 2,$(5)),"control_rule: off") \
+	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(5) $(if $(8),cut_clock),'$(clock)'))]" \
+	  $(if $(word 2,$(5) $(if $(8),cut_clock)),"control_rule: off") \
 	  "constants: {scan_en: 0}" \
 	  $(if $(7),"reset: {$(subst ~, ,$(subst $(space),$(comma)~,$(patsubst %,%:~0,$(7))))}" "reset_cycles: 8") \
 	  "hints: ['in/stages']" \
@@ -46,6 +53,12 @@ define equivalence
 	  "log_file: eqcheck.log" > $(BUILD)/$(or $(6),$(1))/eqcheck/job.yaml
 	cd $(realpath $(BUILD))/$(or $(6),$(1))/eqcheck && $(EQUIVALENCE) --config job.yaml
 endef
+
+# arguments: the clock buffer, the folder of the check's inputs
+equivalence_clock_cut = perl -0pi -e 's{(\\\Q$(1)\E \s*\([^;]*?)\.A\(\s*([^()]*?)\s*\)}{$$1.A(cut_clock)}s or die "no $(1) in $$ARGV\n"; \
+  my $$net = $$2; s{^(module\s+\w+\s*\()(.*?\);)}{$$1cut_clock, cut_source, $$2\n  input cut_clock;\n  output cut_source;}sm \
+  or die "no module in $$ARGV\n"; s{(\n\s*endmodule)}{\n  BUFx2_ASAP7_75t_R cut_observe (.A($$net ), .Y(cut_source));$$1}' \
+  $(2)/reference.v $(2)/netlist.v $(2)/stages/*.v
 
 # four-state simulation of one bench run from the project root; the run passes on exit 0 with BENCH PASS last
 # arguments: source list, plusargs, seed, log
