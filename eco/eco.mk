@@ -26,7 +26,12 @@ $(BUILD)/kiosk_top_eco/synth.v: $(BUILD)/kiosk_top_eco/synth.hash
 	  || { tail -20 $(BUILD)/kiosk_top_eco/synth.log; false; }
 	cat $(BUILD)/kiosk_top_eco/synth.summary
 
-# equivalence of the ECO's netlist with the patched RTL, scan held off as for release 1.0
-.PHONY: equivalence-eco
+# equivalence of the top's final netlists with their RTL, scan held off
+# the AXI clock comes from the divider register, so the check cuts it at the clock buffer
+TOP_CLOCK_BUFFER := u_clock_div.u_clock_buffer
+
+.PHONY: equivalence-top equivalence-eco
+equivalence-top: $(BUILD)/kiosk_top/final.v $(BUILD)/kiosk_top/synth.v
+	$(call equivalence,kiosk_top,$(BUILD)/kiosk_top/final.v,$(kiosk_top_RTL),$(kiosk_top_BLACKBOXES),clk,,,$(TOP_CLOCK_BUFFER))
 equivalence-eco: $(BUILD)/kiosk_top_eco/final.v $(BUILD)/kiosk_top_eco/synth.v
-	$(call equivalence,kiosk_top,$(BUILD)/kiosk_top_eco/final.v,$(ECO_TOP_RTL),$(kiosk_top_BLACKBOXES),clk,kiosk_top_eco)
+	$(call equivalence,kiosk_top,$(BUILD)/kiosk_top_eco/final.v,$(ECO_TOP_RTL),$(kiosk_top_BLACKBOXES),clk,kiosk_top_eco,,$(TOP_CLOCK_BUFFER))
