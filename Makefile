@@ -39,11 +39,11 @@ kiosk_top_MACRO_GDS := $(BUILD)/kiosk_tile/final.gds
 # a stage reruns only when the hash of its inputs changes
 stamp = @mkdir -p $(@D) && python3 flow/stamp.py $@ $(filter-out FORCE,$^) $(1)
 level_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) SDC_FILE=constraints/$(1)/func.sdc \
-  MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)"
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" $($(1)_ENV)
 layout = $(call level_env,$(1)) $(LAYOUT) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/$(2).log; false; }
 # slow and fast together, from the clock tree on
-both_corners = FAST_LIB_FILES="$(call corner_libs,FF)" FAST_MACRO_LIBS="$($(1)_FAST_MACRO_LIBS)"
+both_corners = FAST_LIB_FILES="$(or $($(1)_FAST_LIB_FILES),$(call corner_libs,FF))" FAST_MACRO_LIBS="$($(1)_FAST_MACRO_LIBS)"
 kit_text = --text="$(LIB_FILES) $(SC_LEFS) $(DONT_USE_CELLS)"
 FLOW_COMMON := flow/common.tcl flow/platform.tcl
 
@@ -77,70 +77,74 @@ $(1)-gds: $(BUILD)/$(1)/final.gds
 $(BUILD)/$(1)/synth.hash: $$($(1)_RTL) constraints/$(1)/func.sdc tools/synth.tcl FORCE
 	$$(call stamp,$(kit_text) --text="$$($(1)_BLACKBOXES)")
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
-	$(call level_env,$(1)) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	$(call level_env,$(1)) $$($(1)_SYNTH_ENV) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	  $(SYNTHESIZE) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; false; }
 	cat $(BUILD)/$(1)/synth.summary
 
 $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v flow/floorplan.py flow/floorplan.tcl $(FLOW_COMMON) \
-    constraints/$(1)/func.sdc $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) FORCE
+    constraints/$(1)/func.sdc $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_SETTINGS) $$($(1)_PLAN) FORCE
 	$$(call stamp,$(kit_text) --section flow/$(1).tcl:floorplan)
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
-	python3 flow/floorplan.py --level $(subst kiosk_,,$(1)) --settings flow/$(1).tcl --netlist $(BUILD)/$(1)/synth.v \
-	  $(addprefix --lef ,$(SC_LEFS) $($(1)_MACRO_LEFS)) --out $(BUILD)/$(1)/floorplan_plan.tcl
+	$(if $($(1)_PLAN),cp $($(1)_PLAN) $(BUILD)/$(1)/floorplan_plan.tcl,python3 flow/floorplan.py --level $(subst kiosk_,,$(1)) \
+	  --settings flow/$(1).tcl --netlist $(BUILD)/$(1)/synth.v $(addprefix --lef ,$(SC_LEFS) $($(1)_MACRO_LEFS)) \
+	  --out $(BUILD)/$(1)/floorplan_plan.tcl)
 	$(call layout,$(1),floorplan)
 
-$(BUILD)/$(1)/pdn.hash: $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl flow/$(1)_grid.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/pdn.hash: $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl flow/$(or $($(1)_LEVEL),$(1))_grid.tcl $(FLOW_COMMON) \
+    $$($(1)_SETTINGS) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:power grid")
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash
 	$(call layout,$(1),pdn)
 
-$(BUILD)/$(1)/scan.hash: $(BUILD)/$(1)/pdn.odb flow/scan.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/scan.hash: $(BUILD)/$(1)/pdn.odb flow/scan.tcl $(FLOW_COMMON) $$($(1)_SETTINGS) FORCE
 	$$(call stamp,--section flow/$(1).tcl:scan)
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.hash
 	$(call layout,$(1),scan)
 
-$(BUILD)/$(1)/global_place.hash: $(BUILD)/$(1)/scan.odb flow/global_place.tcl flow/stitch.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/global_place.hash: $(BUILD)/$(1)/scan.odb flow/global_place.tcl flow/stitch.tcl $(FLOW_COMMON) $$($(1)_SETTINGS) FORCE
 	$$(call stamp,--section flow/$(1).tcl:scan --section flow/$(1).tcl:placement --text="$(REPAIR_DESIGN_ARGS)")
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.hash
 	$(call layout,$(1),global_place)
 
-$(BUILD)/$(1)/detail_place.hash: $(BUILD)/$(1)/global_place.odb flow/detail_place.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/detail_place.hash: $(BUILD)/$(1)/global_place.odb flow/detail_place.tcl flow/spares.tcl $(FLOW_COMMON) $$($(1)_SETTINGS) FORCE
 	$$(call stamp,--section flow/$(1).tcl:placement)
 $(BUILD)/$(1)/detail_place.odb: $(BUILD)/$(1)/detail_place.hash
 	$(call layout,$(1),detail_place)
 
-$(BUILD)/$(1)/timing.hash: $(BUILD)/$(1)/detail_place.odb flow/timing.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/timing.hash: $(BUILD)/$(1)/detail_place.odb flow/timing.tcl $(FLOW_COMMON) $$($(1)_SETTINGS) FORCE
 	$$(call stamp,--section flow/$(1).tcl:floorplan --section flow/$(1).tcl:placement)
 $(BUILD)/$(1)/timing.summary: $(BUILD)/$(1)/timing.hash
 	$(call layout,$(1),timing)
 	cat $$@
 
 # clock tree, repair at both corners, global and detailed routing, fill
-$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/detail_place.odb flow/cts.tcl flow/clock_balance.tcl $(FLOW_COMMON) $$($(1)_FAST_MACRO_LIBS) FORCE
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/detail_place.odb flow/cts.tcl flow/clock_balance.tcl $(FLOW_COMMON) $$($(1)_FAST_MACRO_LIBS) \
+    $$($(1)_SETTINGS) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:clock tree" --text="$(call corner_libs,FF) $(REPAIR_DESIGN_ARGS)")
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call both_corners,$(1)) $(call layout,$(1),cts)
 	cat $(BUILD)/$(1)/cts.summary
 
-$(BUILD)/$(1)/global_route.hash: $(BUILD)/$(1)/cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/global_route.hash: $(BUILD)/$(1)/$(or $($(1)_ROUTE_FROM),cts).odb flow/global_route.tcl $(FLOW_COMMON) \
+    $$($(1)_SETTINGS) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:placement --section flow/$(1).tcl:routing)
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.hash
 	$(call both_corners,$(1)) $(call layout,$(1),global_route)
 	cat $(BUILD)/$(1)/global_route.summary
 
-$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $$($(1)_SETTINGS) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:routing)
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$(call both_corners,$(1)) $(call layout,$(1),detail_route)
 	cat $(BUILD)/$(1)/route.summary
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/eco.tcl $(FLOW_COMMON) $$($(1)_SETTINGS) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:routing)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	$(call both_corners,$(1)) $(call layout,$(1),eco)
 	cat $(BUILD)/$(1)/eco.summary
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/final.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/$(or $($(1)_FINAL_FROM),eco).odb flow/final.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $$($(1)_SETTINGS) FORCE
 	$$(call stamp,--section "flow/$(1).tcl:clock tree" --section flow/$(1).tcl:routing)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.hash
 	$(call both_corners,$(1)) $(call layout,$(1),final)
@@ -149,13 +153,14 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 # the cells' and blocks' layouts merged under the routed design
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $$($(1)_MACRO_LEFS) $$($(1)_MACRO_GDS)
 	klayout -zz -r flow/gds_merge.py -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd def_file=$(BUILD)/$(1)/final.def \
-	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS))" -rd top=$(1) -rd out=$$@ \
+	  -rd lefs="$(abspath $(TECH_LEF) $(or $($(1)_SC_LEFS),$(SC_LEFS)) $($(1)_MACRO_LEFS))" \
+	  -rd top=$(or $($(1)_LEVEL),$(1)) -rd out=$$@ \
 	  -rd cells="$(abspath $($(1)_MACRO_GDS)) $(wildcard $(ASAP7)/gds/asap7sc7p5t_28_*_220121a.gds)" \
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; rm -f $$@; false; }
 	tail -1 $(BUILD)/$(1)/gds.log
 
 $(BUILD)/$(1)/picture.png: $(BUILD)/$(1)/final.def flow/picture.tcl
-	MACRO_LEFS="$$($(1)_MACRO_LEFS)" PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_RESOLUTION=$(if $(findstring tile,$(1)),0.1,0.3) \
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" SC_LEFS="$(or $($(1)_SC_LEFS),$(SC_LEFS))" PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_RESOLUTION=$(if $(findstring tile,$(1)),0.1,0.3) \
 	  PICTURE_FILE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
 clean-$(subst kiosk_,,$(1)):
@@ -178,13 +183,15 @@ cells: $(BUILD)/kiosk_tile/synth.v $(BUILD)/kiosk_top/synth.v
 	@for level in kiosk_tile kiosk_top; do echo $$level; cat $(BUILD)/$$level/synth.summary; done
 
 # continuous integration: the tile through global placement, its constraints and supplies, and equivalence
-ci-tile: $(BUILD)/kiosk_tile/global_place.odb
-	CHECK_STAGE=global_place CHECK_MODE=func $(call layout,kiosk_tile,check_constraints)
-	CHECK_STAGE=global_place CHECK_MODE=shift $(call layout,kiosk_tile,check_constraints)
-	python3 flow/check_floorplan.py --level tile --settings flow/kiosk_tile.tcl --limits signoff/kiosk_tile.limits.toml \
-	  --netlist $(BUILD)/kiosk_tile/synth.v --def $(BUILD)/kiosk_tile/global_place.def
-equivalence-tile: $(BUILD)/kiosk_tile/global_place.odb
-	$(call equivalence,kiosk_tile,$(BUILD)/kiosk_tile/global_place.v,$(kiosk_tile_RTL),,$(kiosk_tile_CLOCKS))
+# CI_TILE names the tile build under work
+CI_TILE ?= kiosk_tile
+ci-tile: $(BUILD)/$(CI_TILE)/global_place.odb
+	CHECK_STAGE=global_place CHECK_MODE=func $(call layout,$(CI_TILE),check_constraints)
+	CHECK_STAGE=global_place CHECK_MODE=shift $(call layout,$(CI_TILE),check_constraints)
+	python3 flow/check_floorplan.py --level tile --settings $(or $($(CI_TILE)_SETTINGS),flow/$(CI_TILE).tcl) \
+	  --limits signoff/kiosk_tile.limits.toml --netlist $(BUILD)/$(CI_TILE)/synth.v --def $(BUILD)/$(CI_TILE)/global_place.def
+equivalence-tile: $(BUILD)/$(CI_TILE)/global_place.odb
+	$(call equivalence,kiosk_tile,$(BUILD)/$(CI_TILE)/global_place.v,$(kiosk_tile_RTL),,$(kiosk_tile_CLOCKS),$(CI_TILE))
 
 check-floorplan: $(BUILD)/kiosk_tile/detail_place.odb $(BUILD)/kiosk_top/detail_place.odb
 	python3 flow/check_floorplan.py --level tile --settings flow/kiosk_tile.tcl --limits signoff/kiosk_tile.limits.toml \
@@ -204,14 +211,21 @@ $(BUILD)/layout.png: $(BUILD)/kiosk_top/final.def $(BUILD)/kiosk_tile/final.def 
 layout-picture: $(BUILD)/layout.png
 
 # checks across the hierarchy, on both levels' final netlists and parasitics
-# FLAT_TOP names another top layout over the same tile, FLAT_CHECKS a folder for its results
+# FLAT_TILE and FLAT_TOP name the layouts of a release, FLAT_CONSTRAINTS its top's constraints, FLAT_FLAVOURS
+# the threshold flavours its cells come in, and FLAT_CHECKS a folder for its results
+FLAT_TILE ?= $(BUILD)/kiosk_tile
 FLAT_TOP ?= $(BUILD)/kiosk_top
-export FLAT_TOP
+FLAT_CONSTRAINTS ?= constraints/kiosk_top
+FLAT_FLAVOURS ?= RVT LVT
+export FLAT_TILE FLAT_TOP FLAT_CONSTRAINTS
 FLAT_CHECKS ?= $(BUILD)/checks
-FLAT_INPUTS = $(BUILD)/kiosk_tile/final.odb $(FLAT_TOP)/final.odb signoff/flat_design.tcl
+# a corner's libraries of those flavours, named as the kit's RVT ones
+flat_libs = $(strip $(foreach vt,$(FLAT_FLAVOURS),$(foreach lib,$(call corner_libs,$(1)), \
+  $(if $(findstring _RVT_,$(lib)),$(subst _RVT_,_$(vt)_,$(lib))))))
+FLAT_INPUTS = $(FLAT_TILE)/final.odb $(FLAT_TOP)/final.odb signoff/flat_design.tcl
 clock-insertion: $(FLAT_INPUTS) signoff/clock_insertion.py
 	@mkdir -p $(FLAT_CHECKS)
-	python3 signoff/clock_insertion.py --timer "$(LAYOUT)" --libs "$(call corner_libs,SS)" \
+	python3 signoff/clock_insertion.py --timer "$(LAYOUT)" --libs "$(call flat_libs,SS)" \
 	  --out $(FLAT_CHECKS)/clock_insertion.tsv
 # a fault test can take one mode and corner, and a folder of its own
 FLAT_MODES ?= func shift
@@ -220,45 +234,68 @@ flat-timing: $(FLAT_INPUTS) signoff/flat_timing.tcl
 	@mkdir -p $(FLAT_CHECKS)
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(FLAT_CHECKS)/flat_$${mode}_$$corner.log; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIB_FILES="$$(case $$corner in SS) echo "$(call corner_libs,SS)";; \
-	  FF) echo "$(call corner_libs,FF)";; esac)" FLAT_REPORT=$(FLAT_CHECKS)/flat_$${mode}_$$corner.rpt \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIB_FILES="$$(case $$corner in SS) echo "$(call flat_libs,SS)";; \
+	  FF) echo "$(call flat_libs,FF)";; esac)" FLAT_REPORT=$(FLAT_CHECKS)/flat_$${mode}_$$corner.rpt \
 	  $(LAYOUT) signoff/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -q "^flat timing $$mode $$corner: setup" $$log || status=1; \
-	  grep "^flat timing" $$log || tail -5 $$log; \
+	  grep "^read:" $$log; grep "^flat timing" $$log || tail -5 $$log; \
 	done; done; exit $$status
-vt-mix: $(BUILD)/kiosk_tile/final.def $(FLAT_TOP)/final.def
-	python3 signoff/vt_mix.py $^
+vt-mix: $(FLAT_TILE)/final.def $(FLAT_TOP)/final.def signoff/vt_mix.py
+	python3 signoff/vt_mix.py $(FLAT_TILE)/final.def $(FLAT_TOP)/final.def --flavours $(FLAT_FLAVOURS)
 
-# every level to GDS, then sign-off of each, one at a time for memory, with the own checks of both
-# releases beside them on a few threads of their own
+# every level to GDS, then sign-off of each, one at a time for memory, with the own checks of every
+# release beside them on a few threads of their own
 # The layout keeps THREADS, so that it repeats; the sign-off runs may take more jobs.
 # SIGNOFF_FLAGS=--release applies the release bars to every run. Release 1.1, the ECO on the top,
-# is signed off after release 1.0, whose tile run its levels check reads.
+# is signed off after release 1.0, whose tile run its levels check reads, and the grade's top after
+# the grade's tile for the same reason.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 OWN_CHECK_THREADS ?= 2
 RELEASE_1_1 = FLAT_TOP=$(BUILD)/kiosk_top_eco FLAT_CHECKS=$(BUILD)/1.1/checks SCAN_OUT=$(BUILD)/1.1/scan \
   SCAN_TOP_NETLIST=$(BUILD)/kiosk_top_eco/final.v HALT_OUT=$(BUILD)/1.1/halt HALT_RTL="$(ECO_TOP_RTL)"
+# release 2.0, the 1,100 MHz grade of both levels, has release 1.1's function
+RELEASE_2_0 = FLAT_TILE=$(BUILD)/kiosk_tile_1100 FLAT_TOP=$(BUILD)/kiosk_top_1100 \
+  FLAT_CONSTRAINTS=constraints/kiosk_top_1100 FLAT_FLAVOURS="RVT LVT SLVT" FLAT_CHECKS=$(BUILD)/2.0/checks \
+  SCAN_OUT=$(BUILD)/2.0/scan SCAN_TILE_NETLIST=$(BUILD)/kiosk_tile_1100/final.v \
+  SCAN_TOP_NETLIST=$(BUILD)/kiosk_top_1100/final.v HALT_OUT=$(BUILD)/2.0/halt HALT_RTL="$(ECO_TOP_RTL)"
 OWN_CHECKS := clock-insertion flat-timing vt-mix check-scan check-halt
-.PHONY: own-checks own-checks-1.0 own-checks-1.1
-own-checks: own-checks-1.0 own-checks-1.1
+.PHONY: own-checks own-checks-1.0 own-checks-1.1 own-checks-2.0
+own-checks: own-checks-1.0 own-checks-1.1 own-checks-2.0
 own-checks-1.0: tile top
 	@status=0; for check in $(OWN_CHECKS); do \
 	  echo "release 1.0: $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 own-checks-1.1: tile top eco-layout eco-sources
 	@status=0; for check in $(OWN_CHECKS); do \
 	  echo "release 1.1: $$check"; $(MAKE) --no-print-directory $$check $(RELEASE_1_1) || status=1; done; exit $$status
+own-checks-2.0: $(BUILD)/kiosk_tile_1100/final.odb $(BUILD)/kiosk_top_1100/final.odb eco-sources
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "release 2.0: $$check"; $(MAKE) --no-print-directory $$check $(RELEASE_2_0) || status=1; done; exit $$status
 
-signoff: tile top eco-layout eco-synth
+signoff: tile top eco-layout eco-synth grade
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=target own-checks THREADS=$(OWN_CHECK_THREADS) \
+	$(MAKE) --no-print-directory -j 3 --output-sync=target own-checks THREADS=$(OWN_CHECK_THREADS) \
 	  > $(BUILD)/signoff/own_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/kiosk_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_tile -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/kiosk_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_top -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/kiosk_top_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/kiosk_top_eco -j $(SIGNOFF_JOBS) || status=1; \
+	for config in kiosk_tile kiosk_top kiosk_top_eco kiosk_tile_1100 kiosk_top_1100; do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/signoff/own_checks.log; \
+	exit $$status
+
+# the 1,100 MHz grade alone, with its own checks
+.PHONY: signoff-grade
+signoff-grade: grade eco-sources
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-2.0 THREADS=$(OWN_CHECK_THREADS) > $(BUILD)/signoff/own_checks_2.0.log 2>&1 & \
+	  checks=$$!; \
+	for config in kiosk_tile_1100 kiosk_top_1100; do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/signoff/own_checks_2.0.log; \
 	exit $$status
 
 include check.mk
@@ -267,3 +304,4 @@ include views.mk
 include eco/eco.mk
 include eco/check.mk
 include eco/layout.mk
+include grade.mk

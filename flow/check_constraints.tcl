@@ -1,5 +1,5 @@
 source flow/common.tcl
-set sdc constraints/$level/$::env(CHECK_MODE).sdc
+set sdc [file dirname $::env(SDC_FILE)]/$::env(CHECK_MODE).sdc
 load_stage $::env(CHECK_STAGE) $sdc
 set block [ord::get_db_block]
 set faults {}

@@ -141,7 +141,7 @@ proc group_lateness {group clock scene} {
 }
 
 # a chain of buffers from a net to the group's leaves, evenly between the net's driver and the centre
-proc build_trunk {name master source group cx cy stages} {
+proc build_trunk {name master source group cx cy stages {input A}} {
   set block [ord::get_db_block]
   lassign [inst_centre [net_driver $source]] sx sy
   set net $source
@@ -160,16 +160,16 @@ proc build_trunk {name master source group cx cy stages} {
     lappend trunk $inst
   }
   foreach leaf $group {
-    set pin [$leaf findITerm A]
+    set pin [$leaf findITerm $input]
     $pin disconnect
     $pin connect $net
   }
   return $trunk
 }
 
-proc remove_trunk {trunk group old} {
+proc remove_trunk {trunk group old {input A}} {
   foreach leaf $group {
-    set pin [$leaf findITerm A]
+    set pin [$leaf findITerm $input]
     $pin disconnect
     $pin connect [dict get $old [$leaf getName]]
   }
@@ -283,4 +283,135 @@ proc remove_unloaded_clock_buffers {} {
   }
   puts "clock balance: $removed unloaded tree buffers removed"
   return $removed
+}
+
+# mean arrival at one leaf's registers
+proc leaf_arrival {leaf clock scene {output Y}} {
+  set sum 0.0
+  set sinks 0
+  foreach iterm [[[$leaf findITerm $output] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || ![is_register_clock $iterm]} continue
+    set sum [expr {$sum + [clock_mid_arrival_required [iterm_pin $iterm] $clock $scene]}]
+    incr sinks
+  }
+  expr {$sum / $sinks}
+}
+
+# clock gates of one clock whose gated registers are all registers, with their mean arrival
+proc clock_gate_leaves {clock scene pattern} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out eq "NULL"} continue
+    set sum 0.0
+    set sinks 0
+    foreach iterm [$out getITerms] {
+      if {[$iterm isOutputSignal] || ![is_register_clock $iterm]} continue
+      set arrival [clock_mid_arrival [iterm_pin $iterm] $clock $scene]
+      if {$arrival eq ""} continue
+      set sum [expr {$sum + $arrival}]
+      incr sinks
+    }
+    if {$sinks > 0} {
+      lappend gates [list $inst [expr {$sum / $sinks}] $sinks]
+    }
+  }
+  return $gates
+}
+
+# Early leaves, and clock gates matching gate_pattern, get a chain of one to max_stages buffers
+# ahead of them, the one that brings their registers nearest the mean of the tree's registers.
+# Leaves of registers clocked early on purpose are left alone.
+proc delay_early_leaves {clock scene slack buffer max_stages {offset_registers {}} {gate_pattern ""}} {
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master eq "NULL"} {
+    error "clock balance: no cell $buffer"
+  }
+  lassign [report_clock_leaves $clock $scene] leaves mean
+  set candidates {}
+  foreach entry $leaves {
+    lappend candidates [list {*}$entry A Y]
+  }
+  if {$gate_pattern ne ""} {
+    foreach entry [clock_gate_leaves $clock $scene $gate_pattern] {
+      lappend candidates [list {*}$entry CLK GCLK]
+    }
+  }
+  set index 0
+  foreach entry $candidates {
+    lassign $entry leaf arrival sinks input output
+    if {$mean - $arrival <= $slack} continue
+    set offset_leaf 0
+    foreach iterm [[[$leaf findITerm $output] getNet] getITerms] {
+      foreach pattern $offset_registers {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+          set offset_leaf 1
+        }
+      }
+    }
+    if {$offset_leaf} continue
+    set source [[$leaf findITerm $input] getNet]
+    lassign [inst_centre $leaf] cx cy
+    set best [list [expr {$arrival - $mean}] 0]
+    for {set stages 1} {$stages <= $max_stages} {incr stages} {
+      set trunk [build_trunk "clock_delay_$index" $master $source [list $leaf] $cx $cy $stages $input]
+      estimate_parasitics -placement
+      set offset [expr {[leaf_arrival $leaf $clock $scene $output] - $mean}]
+      remove_trunk $trunk [list $leaf] [dict create [$leaf getName] $source] $input
+      if {abs($offset) < abs([lindex $best 0])} {
+        set best [list $offset $stages]
+      }
+    }
+    lassign $best offset stages
+    if {$stages > 0} {
+      build_trunk "clock_delay_$index" $master $source [list $leaf] $cx $cy $stages $input
+      puts [format "clock balance: %s of %d registers from %+.1f to %+.1f ps through %d buffers" \
+        [$leaf getName] $sinks [expr {$arrival - $mean}] $offset $stages]
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+  report_clock_leaves $clock $scene
+  return $index
+}
+
+# spread of the clock at the registers next to the data ports, against their mean
+proc port_register_spread {clock scene {offset_registers {}}} {
+  set registers {}
+  set inputs [get_ports -quiet {in_* out_*} -filter "direction == input"]
+  set outputs [get_ports -quiet {in_* out_*} -filter "direction == output"]
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+      [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    if {$name ne ""} {
+      dict set registers $name $cell
+    }
+  }
+  set arrivals {}
+  dict for {name cell} $registers {
+    if {[lsearch -glob $offset_registers $name] >= 0} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+      set arrival [clock_mid_arrival $pin $clock $scene]
+      if {$arrival ne ""} {
+        lappend arrivals [list $name $arrival]
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "clock balance: no port register of $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+  set worst ""
+  set spread 0.0
+  foreach entry $arrivals {
+    lassign $entry name arrival
+    if {abs($arrival - $mean) > $spread} {
+      set spread [expr {abs($arrival - $mean)}]
+      set worst $name
+    }
+  }
+  puts [format "clock balance: %d port registers of %s, mean %.1f ps, spread %.1f ps at %s" \
+    [llength $arrivals] $clock $mean $spread $worst]
+  return $spread
 }

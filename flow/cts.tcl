@@ -16,6 +16,21 @@ if {[info exists CLOCK_BALANCE]} {
   remove_unloaded_clock_buffers
   estimate_parasitics -placement
 }
+# early leaves get a delay where the level asks for it, and the port registers' spread is held
+if {[info exists CLOCK_DELAY] || [info exists PORT_SPREAD]} {
+  source flow/clock_balance.tcl
+}
+if {[info exists CLOCK_DELAY]} {
+  delay_early_leaves {*}$CLOCK_DELAY $CLOCK_OFFSET_REGISTERS $CLOCK_DELAY_GATES
+  estimate_parasitics -placement
+}
+if {[info exists PORT_SPREAD]} {
+  lassign $PORT_SPREAD clock scene limit
+  set spread [port_register_spread $clock $scene $CLOCK_OFFSET_REGISTERS]
+  if {$spread > $limit} {
+    error [format "port register spread %.1f ps over %.1f ps" $spread $limit]
+  }
+}
 report_clock_latency
 report_clock_skew
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
-load_clocked_stage eco
+# a speed grade swaps thresholds on the routed design ahead of the fill
+load_clocked_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
 
 # fill every row, then give the new cells their supplies
 filler_placement $FILL_CELLS
@@ -19,6 +20,10 @@ extract_parasitics -for_timing -ext_model_file $extraction_rules
 write_spef $results/final.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+if {[info exists PORT_SPREAD]} {
+  source flow/clock_balance.tcl
+  port_register_spread [lindex $PORT_SPREAD 0] [lindex $PORT_SPREAD 1] $CLOCK_OFFSET_REGISTERS
+}
 set report $results/final_timing.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 >> $report

@@ -1,5 +1,6 @@
 source flow/common.tcl
-load_clocked_stage cts
+# a speed grade puts its threshold swap between the tree and the routes
+load_clocked_stage [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "cts"}]
 
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GLOBAL_ROUTE_ADJUSTMENT
 global_route -allow_congestion

@@ -71,6 +71,9 @@ def main():
         run = subprocess.run(args.timer.split() + [script], env=environment, capture_output=True, text=True)
         if run.returncode != 0 or not os.path.exists(args.out):
             sys.exit(f"the timer failed ({run.returncode}):\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+    for line in run.stdout.splitlines():
+        if line.startswith("read: "):
+            print(line)
 
     # latency midway between early and late, as the port budgets take it; dividers belong to the tree
     latency = {"core_clk": {}, "axi_clk": {}}

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -9,12 +10,16 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
 def count(path):
-    """Cells of each threshold flavour among the standard cells placed in a DEF."""
+    """Design name, and cells of each threshold flavour among the standard cells placed in a DEF."""
+    design = None
     flavours = {"R": 0, "L": 0, "SL": 0}
     inside = False
     found = False
     with open(path) as file:
         for line in file:
+            if line.startswith("DESIGN "):
+                design = line.split()[1]
+                continue
             if line.startswith("COMPONENTS"):
                 inside = True
                 found = True
@@ -23,34 +28,57 @@ def count(path):
                 inside = False
                 continue
             if inside and line.lstrip().startswith("- "):
-                master = line.split()[2]
+                words = line.split()
+                if len(words) < 3:
+                    raise ValueError(f"{path}: no cell on the line '{line.strip()}'")
+                master = words[2]
                 flavour = FLAVOUR.search(master)
                 if flavour and not PHYSICAL.match(master):
                     flavours[flavour.group(1)] += 1
     if not found or not sum(flavours.values()):
         raise ValueError(f"{path} places no standard cell")
-    return flavours
+    if design is None:
+        raise ValueError(f"{path} names no design")
+    return design, flavours
 
 
 def main():
     parser = argparse.ArgumentParser(description="SLVT share of the logic cells of each level's final layout.")
     parser.add_argument("defs", nargs="+", help="final DEF of each level")
     parser.add_argument("--limit", type=float, default=25.0, help="largest SLVT share in percent")
+    parser.add_argument("--flavours", nargs="+", choices=["RVT", "LVT", "SLVT"],
+                        help="flavours whose libraries the other own checks load")
     args = parser.parse_args()
 
-    missed = []
+    levels = []
     for path in args.defs:
         try:
-            flavours = count(path)
-        except (OSError, ValueError, IndexError) as error:
+            levels.append((path, *count(path)))
+        except (OSError, ValueError) as error:
             sys.exit(f"vt mix: {error}")
+    print("read: " + ", ".join(f"{design.removeprefix('kiosk_')} {os.path.dirname(path) or '.'}"
+                               for path, design, flavours in levels))
+
+    missed = []
+    unloaded = []
+    for path, _, flavours in levels:
         cells = sum(flavours.values())
         share = 100.0 * flavours["SL"] / cells
         print(f"{path}: {cells} cells, RVT {flavours['R']}, LVT {flavours['L']}, SLVT {flavours['SL']} ({share:.1f}%, limit {args.limit:.0f}%)")
         if share > args.limit:
             missed.append(f"{path} {share:.1f}%")
+        for suffix, number in flavours.items():
+            if args.flavours and number and f"{suffix}VT" not in args.flavours:
+                unloaded.append(f"{path} {number} {suffix}VT")
+    faults = []
     if missed:
-        sys.exit("SLVT share over the limit: " + ", ".join(missed))
+        faults.append("SLVT share over the limit: " + ", ".join(missed))
+    # the timing checks would otherwise miss these cells' libraries
+    if unloaded:
+        loaded = " ".join(args.flavours)
+        faults.append(f"cells of a flavour the own checks do not load ({loaded}): " + ", ".join(unloaded))
+    if faults:
+        sys.exit("\n".join(faults))
 
 
 if __name__ == "__main__":

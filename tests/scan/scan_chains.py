@@ -170,7 +170,7 @@ def cell_outputs(path):
             if match and current is not None:
                 outputs[current].add(match.group(1))
     # the clock gate has no function in Liberty, and its model comes from tb/cells
-    for flavour in "RL":
+    for flavour in ("R", "L", "SL"):
         outputs.setdefault(f"ICGx1_ASAP7_75t_{flavour}", {"GCLK"})
     return outputs
 
