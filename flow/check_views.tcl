@@ -81,14 +81,27 @@ switch $::env(CHECK) {
 
     read_verilog $views/$level.v
     link_design $level
+
+    # a threshold flavour left out of the libraries leaves its cells without timing
+    set masters [lsort -unique [lmap cell [get_cells *] {get_property $cell ref_name}]]
+    set untimed {}
+    foreach master $masters {
+      if {![llength [get_lib_cells -quiet */$master]]} {
+        lappend untimed $master
+      }
+    }
+
     if {[catch {with_output_to_variable messages {read_sdc $sdc}} error]} {
       fault "[file tail $sdc] stops at $corner: $error"
     } elseif {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
       fault "[file tail $sdc] at $corner: $line"
     } elseif {![llength [all_clocks]]} {
       fault "[file tail $sdc] makes no clock"
+    } elseif {[llength $untimed]} {
+      fault "$level.v has [llength $untimed] cell types without a library at $corner: [lrange $untimed 0 4]"
     } else {
-      puts "views: [file tail $sdc] loads on $level.v at $corner, clocks [lmap clock [all_clocks] {get_name $clock}]"
+      puts "views: [file tail $sdc] loads on $level.v at $corner, clocks [lmap clock [all_clocks] {get_name $clock}],\
+        [llength $masters] cell types all with a library"
     }
   }
   default {

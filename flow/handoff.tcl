@@ -25,7 +25,11 @@ switch $::env(VIEW) {
     source $platform/setRC.tcl
     extract_parasitics -for_timing -ext_model_file $extraction_rules
     set ::clock_tree_built 1
-    read_sdc constraints/$level/$::env(MODE).sdc
+    set constraints constraints/$level
+    if {[info exists ::env(VIEW_CONSTRAINTS)]} {
+      set constraints $::env(VIEW_CONSTRAINTS)
+    }
+    read_sdc $constraints/$::env(MODE).sdc
     set_propagated_clock [all_clocks]
     set sdc $views/${level}_$::env(MODE).sdc
     write_sdc $sdc
