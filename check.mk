@@ -8,7 +8,7 @@ CHECK_EARLY_JOBS ?= 2
 
 .PHONY: check check-model check-four-state check-bench check-bench-top check-bench-tile
 .PHONY: check-flow check-early check-early-tile check-early-top
-check: check-model check-four-state check-bench check-flow check-early
+check: check-model check-four-state check-bench check-flow check-early check-grade
 
 check-model:
 	@mkdir -p $(CHECK_OUT)
@@ -28,15 +28,18 @@ check-bench-tile:
 	  --out $(CHECK_OUT)/kiosk_tile > $(CHECK_OUT)/kiosk_tile.log 2>&1 || { cat $(CHECK_OUT)/kiosk_tile.log; false; }
 	tail -1 $(CHECK_OUT)/kiosk_tile.log
 
-check-flow: ci-tile equivalence-tile
+# the flow runs on the tile under work, the 1,100 MHz grade's
+CHECK_TILE ?= kiosk_tile_1100
+check-flow: $(BUILD)/$(CHECK_TILE)/global_place.odb
+	$(MAKE) --no-print-directory ci-tile equivalence-tile CI_TILE=$(CHECK_TILE)
 
 check-early: check-early-tile check-early-top
-check-early-tile: $(BUILD)/kiosk_tile/global_place.odb
+check-early-tile: $(BUILD)/$(CHECK_TILE)/global_place.odb
 	@mkdir -p $(CHECK_OUT)
-	signoff run signoff/kiosk_tile.toml --early $(BUILD)/kiosk_tile/global_place.def -j $(CHECK_EARLY_JOBS) \
-	  --out $(CHECK_OUT)/kiosk_tile.early > $(CHECK_OUT)/kiosk_tile.early.log 2>&1 \
-	  || { cat $(CHECK_OUT)/kiosk_tile.early.log; false; }
-	tail -1 $(CHECK_OUT)/kiosk_tile.early.log
+	signoff run signoff/$(CHECK_TILE).toml --early $(BUILD)/$(CHECK_TILE)/global_place.def -j $(CHECK_EARLY_JOBS) \
+	  --out $(CHECK_OUT)/$(CHECK_TILE).early > $(CHECK_OUT)/$(CHECK_TILE).early.log 2>&1 \
+	  || { cat $(CHECK_OUT)/$(CHECK_TILE).early.log; false; }
+	tail -1 $(CHECK_OUT)/$(CHECK_TILE).early.log
 check-early-top: $(BUILD)/kiosk_top/synth.v
 	@mkdir -p $(CHECK_OUT)
 	signoff run signoff/kiosk_top.toml --early $(BUILD)/kiosk_top/synth.v -j $(CHECK_EARLY_JOBS) \
@@ -50,3 +53,12 @@ check-four-state:
 	$(call four_state,tb/files.f,+test=resets_core,1,$(CHECK_OUT)/four_state/resets_core.log)
 	$(call four_state,tb/files.f,+test=resets_axi,1,$(CHECK_OUT)/four_state/resets_axi.log)
 	$(call four_state,tb/files.f,+test=workload,1,$(CHECK_OUT)/four_state/workload.log)
+
+# the grade's configurations: locked files and design
+.PHONY: check-grade
+check-grade: eco-sources
+	@mkdir -p $(CHECK_OUT)
+	{ signoff run signoff/kiosk_tile_1100.toml --only lock,design -j 1 --out $(CHECK_OUT)/kiosk_tile_1100 \
+	  && signoff run signoff/kiosk_top_1100.toml --only lock,design -j 1 --out $(CHECK_OUT)/kiosk_top_1100; } \
+	  > $(CHECK_OUT)/grade.log 2>&1 || { cat $(CHECK_OUT)/grade.log; false; }
+	grep -h SIGNOFF $(CHECK_OUT)/grade.log
