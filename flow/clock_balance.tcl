@@ -125,6 +125,20 @@ proc nearest_ancestor {chain aim} {
   return $best
 }
 
+# the clock gate above a net of the tree, or root where none is
+proc clock_gate_of {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    if {[$driver findITerm A] eq "NULL"} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return root
+}
+
 # mean lateness of a group's leaves against the mean of all leaves
 proc group_lateness {group clock scene} {
   estimate_parasitics -placement
@@ -227,6 +241,8 @@ proc balance_clock_leaves {clock scene slack span reach buffer max_stages} {
     set before [group_lateness $leaves $clock $scene]
     set middle [lindex $leaves [expr {[llength $leaves] / 2}]]
     set best [list $before "" 0]
+    # a chain may only feed leaves behind the clock gate that its source is behind
+    set gates [lsort -unique [lmap leaf $leaves { clock_gate_of [[$leaf findITerm A] getNet] }]]
     foreach entry [clock_ancestors $middle $clock $scene] {
       set source [lindex $entry 0]
       lassign [inst_centre [net_driver $source]] sx sy
@@ -237,7 +253,7 @@ proc balance_clock_leaves {clock scene slack span reach buffer max_stages} {
         remove_trunk $trunk $leaves $old
         puts [format "clock balance: group %d from %s through %d buffers: %+.1f ps" $index [$source getName] \
           $stages $lateness]
-        if {abs($lateness) < abs([lindex $best 0])} {
+        if {abs($lateness) < abs([lindex $best 0]) && $gates eq [list [clock_gate_of $source]]} {
           set best [list $lateness $source $stages]
         }
       }
