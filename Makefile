@@ -241,7 +241,7 @@ flat-timing: $(FLAT_INPUTS) signoff/flat_timing.tcl
 	  grep "^read:" $$log; grep "^flat timing" $$log || tail -5 $$log; \
 	done; done; exit $$status
 vt-mix: $(FLAT_TILE)/final.def $(FLAT_TOP)/final.def signoff/vt_mix.py
-	python3 signoff/vt_mix.py $(FLAT_TILE)/final.def $(FLAT_TOP)/final.def --flavours $(FLAT_FLAVOURS)
+	python3 signoff/vt_mix.py $(FLAT_TILE)/final.def $(FLAT_TOP)/final.def --flavours $(FLAT_FLAVOURS) --units
 
 # every level to GDS, then sign-off of each, one at a time for memory, with the own checks of every
 # release beside them on a few threads of their own

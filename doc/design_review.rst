@@ -194,3 +194,79 @@ were fixed in the plan, and each has the test or run that covers it.
        argued.
      - ``model/search_survivors.py``, ``eco/gen_survivors.py --check``; verification, Mutants
        and coverage
+
+The 1,100 MHz grade
+-------------------
+
+The plan of release 2.0, the 1,100 MHz grade of both levels on the released floorplans, was read
+against the released project before the grade was built. The findings below were fixed in the plan.
+The last three rows come from reading release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The floorplan script sizes each level from the netlist's area. Synthesis at 0.909 ns would
+       move the outline, the tile pitch and the pins, and a tile of 4,301 um2 of cells would fail
+       the outline goal.
+     - high
+     - The grade copies the plan of the released floorplan (die, core, rows, tile slots, strips
+       and pins) in place of the script's (``grade.mk``, ``kiosk_*_1100_PLAN``).
+     - sign-off frozen check of both grade configurations (ports, pins, pin order, outline: 0
+       changes), ``runs/09-grade.rst``
+   * - G2
+     - Sign-off's port register spread bar falls to 45.4 ps, where release 1.0 read 40.0 ps, and
+       the clock balance step corrects only late leaves.
+     - high
+     - The tree step can delay early leaves and clock gates, and the grade holds the port
+       registers' spread to 35 ps at the tree (``PORT_SPREAD``). The final stage reports the spread
+       on extracted wires.
+     - the spread at the tree and on the routed top in ``runs/09-grade.rst``, and sign-off's port
+       skew
+   * - G3
+     - Flat timing, clock insertion and the SLVT count read ``build/kiosk_tile``, so the grade's
+       top would be timed over the 1.0 tile and its SLVT share read as 0%.
+     - high
+     - Every own check takes the tile build, the top's constraints and the flavours loaded
+       (``FLAT_TILE``, ``FLAT_CONSTRAINTS``, ``FLAT_FLAVOURS``), prints what it read, and the SLVT
+       count fails on a flavour that the checks do not load.
+     - ``make own-checks-2.0`` in ``make signoff``, ``runs/09-grade.rst``
+   * - G4
+     - AXI-domain and AXI port paths lose 182 ps at 550 MHz, not 91 ps.
+     - medium
+     - The AXI clock is the core clock divided by two in the grade's constraints, and the interface
+       and integration notes give 550 MHz with the 1.0 ns port budget.
+     - sign-off of ``kiosk_top_1100`` in ``func`` at SS and FF
+   * - G5
+     - A two-cycle bit-flipping step would move the halt window, and the ``window`` vectors would
+       give another winner.
+     - medium
+     - The grade keeps release 1.1's RTL. No RTL stage was needed.
+     - the locked bench on the grade's RTL and netlists (sign-off bench and gatesim of both grade
+       configurations)
+   * - G6
+     - The equivalence checks of the release 1.0 top and of the ECO gave no answer, 282 registers
+       unknown, because the AXI clock is made by a register, which the tool does not follow.
+     - medium
+     - The check cuts the AXI clock at its buffer into a second clock port and compares the
+       divider's net at a new output.
+     - ``make equivalence-top``, ``make equivalence-eco`` and ``make equivalence-grade``, each
+       exit 0, and a netlist with one gate changed fails
+   * - G7
+     - The ECO's second extra DRC draw (``--seed 3``) had been stopped part way.
+     - low
+     - The draw is run whole on the release 1.1 bytes with an output folder of its own.
+     - ``runs/09-grade.rst``
+   * - G8
+     - The tile's own configuration runs the release 1.0 bench, so its default draw keeps three
+       survivors that the release 1.1 bench catches.
+     - low
+     - The grade's tile configuration runs the release 1.1 bench.
+     - sign-off mutants of ``kiosk_tile_1100`` (mutants 30, 96 and 106 caught; 10, 19, 91 and 97
+       survive)

@@ -42,12 +42,67 @@ def count(path):
     return design, flavours
 
 
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+
+
+def units(path):
+    """SLVT cells by the unit of the first register, block or port that each one drives."""
+    text = open(path).read()
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", components, re.M))
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    loads = {}
+    for net in re.split(r"\n\s*- ", nets)[1:]:
+        pins = re.findall(r"\( (\S+) (\S+) \)", net.split(";")[0])
+        drivers = [inst for inst, pin in pins if inst != "PIN" and pin in OUTPUT_PINS]
+        sinks = [(inst, pin) for inst, pin in pins if inst not in drivers or pin not in OUTPUT_PINS]
+        for driver in drivers:
+            loads.setdefault(driver, []).extend(sinks)
+
+    def unit(inst):
+        if inst == "PIN":
+            return "ports"
+        master = masters.get(inst, "")
+        if "." in inst and not master.startswith(("BUF", "INV", "HB")):
+            name = inst.replace("\\", "").split(".")[0]
+            return "tiles" if name.startswith("g_tile[") else name
+        return None
+
+    by_unit = {}
+    for inst, master in masters.items():
+        if not master.endswith("_SL") or PHYSICAL.match(master):
+            continue
+        found = unit(inst) if "." in inst and re.match(r"(S?DFF|ICG|DHL|DLL)", master) else None
+        seen = {inst}
+        front = [inst]
+        for _ in range(40):
+            if found or not front:
+                break
+            after = []
+            for here in front:
+                for sink, _pin in loads.get(here, []):
+                    name = unit(sink)
+                    if name:
+                        found = name
+                        break
+                    if sink not in seen:
+                        seen.add(sink)
+                        after.append(sink)
+                if found:
+                    break
+            front = after
+        name = found or "none"
+        by_unit[name] = by_unit.get(name, 0) + 1
+    return by_unit
+
+
 def main():
     parser = argparse.ArgumentParser(description="SLVT share of the logic cells of each level's final layout.")
     parser.add_argument("defs", nargs="+", help="final DEF of each level")
     parser.add_argument("--limit", type=float, default=25.0, help="largest SLVT share in percent")
     parser.add_argument("--flavours", nargs="+", choices=["RVT", "LVT", "SLVT"],
                         help="flavours whose libraries the other own checks load")
+    parser.add_argument("--units", action="store_true", help="SLVT cells by the unit of the logic that each one drives")
     args = parser.parse_args()
 
     levels = []
@@ -67,6 +122,9 @@ def main():
         print(f"{path}: {cells} cells, RVT {flavours['R']}, LVT {flavours['L']}, SLVT {flavours['SL']} ({share:.1f}%, limit {args.limit:.0f}%)")
         if share > args.limit:
             missed.append(f"{path} {share:.1f}%")
+        if args.units and flavours["SL"]:
+            shares = units(path)
+            print(f"{path}: SLVT by unit driven: " + ", ".join(f"{name} {number}" for name, number in sorted(shares.items(), key=lambda item: -item[1])))
         for suffix, number in flavours.items():
             if args.flavours and number and f"{suffix}VT" not in args.flavours:
                 unloaded.append(f"{path} {number} {suffix}VT")
