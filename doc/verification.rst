@@ -246,21 +246,24 @@ Check                            Contents
 ``tests/test_scan_chains.py``    the scan chain tracer on two small netlists: tiles then the top's
                                  flops pass, the top's flops ahead of the tile fail
 equivalence                      the tile's netlist after global placement against the RTL
-``make equivalence-eco``         the ECO's final netlist against the patched RTL, with the
-                                 resets held for eight cycles and ``scan_en`` at 0; it gives no
-                                 answer (exit 2), as on the release 1.0 top, and is not part of
-                                 ``make signoff``
+``make equivalence-top``,        the top's final netlist of release 1.0, of the ECO and of the
+``make equivalence-eco``,        grade against their RTL, and the grade's tile, with ``scan_en``
+``make equivalence-grade``       at 0 and the AXI clock cut at its buffer; each exits 0
 ``eco/gen_cases.py --check``,    the 1.1 vector files against a fresh run of their generators,
 ``eco/gen_survivors.py --check`` in ``make check``; each seen to fail on an edited file
 ================================ ==============================================================
 
-The top's equivalence leaves 282 registers of the reference unknown, with no relation found
-within its budget of 1,500 s, on the release 1.0 top as on the ECO, in its replace mode with the
-resets named and in its settled mode. A likely cause, not pursued further, is that the 182 flops
-of the AXI domain, the register bank among them, run on a clock that a register makes from
-``clk``, while the check counts the ticks of input ports only. With registers paired by name it refuses the reference's unnamed
-registers. Sign-off's equiv (against the patched synthesis) and rtl (against the patched RTL)
-compare the ECO register by register and pass, and they stand as the release 1.1 equivalence.
+The top's equivalence first left 282 registers of the reference unknown, on the release 1.0 top as
+on the ECO. The tool follows clocks from input ports only, and the 182 flops of the AXI domain run
+on a clock that the divider register makes from ``clk``, so no reset reached them and the synthesis
+stages stopped guiding the proof. The check now cuts that clock at ``u_clock_div.u_clock_buffer``:
+the buffer's input becomes a second clock port in the reference, the netlist and every synthesis
+stage, and the net that fed it is compared at a new output, so the divider register is still
+checked. The AXI domain then runs on a free clock, which covers the divided one, no reset is
+assumed, and the whole top is compared with the tiles as boxes at their pins. The release 1.0 top
+and the ECO are proved equal in about 10 s each, and so are the grade's top and tile. A copy of the
+ECO netlist with one gate changed fails (first difference at ``s_axil_rdata[0]``), and so does one
+whose clock buffer is fed from the divider's inverted output.
 
 The 1.1 scan check traces and shifts the ECO's final netlist, whose clock gates are the LVT cell,
 so ``tb/cells`` models both clock gate flavours.
