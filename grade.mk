@@ -82,3 +82,11 @@ equivalence-grade: LIB_FILES = $(call grade_libs,SS)
 equivalence-grade: $(BUILD)/kiosk_tile_1100/final.v $(BUILD)/kiosk_top_1100/final.v
 	$(call equivalence,kiosk_tile,$(BUILD)/kiosk_tile_1100/final.v,$(kiosk_tile_RTL),,$(kiosk_tile_CLOCKS),kiosk_tile_1100)
 	$(call equivalence,kiosk_top,$(BUILD)/kiosk_top_1100/final.v,$(ECO_TOP_RTL),$(kiosk_top_BLACKBOXES),clk,kiosk_top_1100,,$(TOP_CLOCK_BUFFER))
+
+# the grade's floorplan picture, as the release picture draws release 1.0's
+$(BUILD)/layout_2.0.png: $(BUILD)/kiosk_top_1100/final.def $(BUILD)/kiosk_tile_1100/final.def \
+    $(BUILD)/kiosk_tile_1100/kiosk_tile.lef doc/layout_picture.py
+	$(PYTHON_EXE) doc/layout_picture.py --top-def $(BUILD)/kiosk_top_1100/final.def --tile-def $(BUILD)/kiosk_tile_1100/final.def \
+	  $(addprefix --lef ,$(GRADE_LEFS) $(BUILD)/kiosk_tile_1100/kiosk_tile.lef) --width 560 --out $@
+.PHONY: layout-picture-2.0
+layout-picture-2.0: $(BUILD)/layout_2.0.png
