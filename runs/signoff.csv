@@ -12,6 +12,19 @@ kiosk_tile,setup_slack_ns,0.033253
 kiosk_tile,synth_cells,27024
 kiosk_tile,timed_endpoints,28654
 kiosk_tile,wire_length_um,195750
+kiosk_tile_1100,bench_max_latency_cycles,303
+kiosk_tile_1100,cell_area_um2,5294.42
+kiosk_tile_1100,core_area_um2,8269.31
+kiosk_tile_1100,die_area_um2,8666.82
+kiosk_tile_1100,excepted_endpoints,0
+kiosk_tile_1100,exceptions,2
+kiosk_tile_1100,hold_slack_ns,0.007231
+kiosk_tile_1100,period_ns,0.909
+kiosk_tile_1100,power_mw,3.19258
+kiosk_tile_1100,setup_slack_ns,0.040554
+kiosk_tile_1100,synth_cells,26605
+kiosk_tile_1100,timed_endpoints,28654
+kiosk_tile_1100,wire_length_um,194282
 kiosk_top,bench_max_latency_cycles,303
 kiosk_top,cell_area_um2,4830.31
 kiosk_top,core_area_um2,182564
@@ -26,6 +39,20 @@ kiosk_top,setup_slack_ns,0.05886
 kiosk_top,synth_cells,10748
 kiosk_top,timed_endpoints,26224
 kiosk_top,wire_length_um,868580
+kiosk_top_1100,bench_max_latency_cycles,303
+kiosk_top_1100,cell_area_um2,4410.06
+kiosk_top_1100,core_area_um2,182564
+kiosk_top_1100,die_area_um2,186280
+kiosk_top_1100,excepted_endpoints,8
+kiosk_top_1100,exceptions,6
+kiosk_top_1100,hold_slack_ns,0.011585
+kiosk_top_1100,max_delays_ns,0.5
+kiosk_top_1100,period_ns,0.909
+kiosk_top_1100,power_mw,55.3017
+kiosk_top_1100,setup_slack_ns,0.018383
+kiosk_top_1100,synth_cells,10339
+kiosk_top_1100,timed_endpoints,26224
+kiosk_top_1100,wire_length_um,884790
 kiosk_top_eco,bench_max_latency_cycles,303
 kiosk_top_eco,cell_area_um2,4830.31
 kiosk_top_eco,core_area_um2,182564
