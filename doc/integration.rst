@@ -12,9 +12,10 @@ Views
 ``make views`` builds the hand-off views of both levels from the routed layouts into ``build/views/``,
 reads each one back, and lists every file in ``manifest.tsv`` with its kind, level, corner or mode,
 release, size and SHA-256. ``LEVEL`` stands for ``kiosk_tile`` or ``kiosk_top``, and the views name
-no file outside the folder. The views of release 1.0 lie in ``build/views/`` and those of release
-1.1 in ``build/views/1.1/``, each folder with its own manifest. Release 1.1 changes the top alone,
-so its tile views have the same bytes as release 1.0's.
+no file outside the folder. The views of release 1.0 lie in ``build/views/``, those of release
+1.1 in ``build/views/1.1/`` and those of release 2.0 in ``build/views/2.0/``, each folder with its
+own manifest. Release 1.1 changes the top alone, so its tile views have the same bytes as release
+1.0's. Release 2.0 is built anew at both levels, and its sessions load the SLVT libraries too.
 
 =========== ======================================= ==================================================
 View        Files                                   Contents
@@ -217,6 +218,34 @@ insertion and skew, flat timing, SLVT share, IR drop, scan chains and halt laten
 TT rose from 49.96 to 49.97 mW. The new read paths from ``s_axil_araddr`` keep +55.3 ps of hold at
 FF and +218.5 ps of setup at SS at worst. Of the 416 spare cells of the top, 16 in clusters 1, 2, 10
 and 21 are used, so 400 remain for a later change, and none of the tile's.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1,100 MHz grade of release 1.1, a drop-in for it. The ports, pin positions and
+pin order, outline, layers, power grid and scan chains of both levels are those of release 1.1, and
+so is the function. What changes for chip integration:
+
+- Clocks. ``clk`` runs at 1,100 MHz (0.909 ns) and the block's AXI clock, still ``clk`` divided by
+  two with the phase that ``axi_phase`` gives, at 550 MHz (1.818 ns). Define it so in the chip's
+  constraints. The port budgets keep their values in picoseconds (``in_`` 450 ps, ``out_`` 400 ps,
+  ``s_axil_`` 1.0 ns), and so do the limits on insertion delay and skew. Scan shift stays at 100 MHz.
+- Cells. Both levels are placed and routed anew on the released floorplans, and use SLVT cells on
+  the paths that needed them: 1,712 in the tile (5.4%) and 816 at the top (2.8%). The chip's fill
+  and implant rules must accept SLVT cells beside RVT and LVT ones.
+- Power rises with the clock and the SLVT leakage (Figures).
+- Views. The release 2.0 views of both levels lie in ``build/views/2.0/``, with the release column of
+  their manifest reading 2.0. Every view is new, the tile's included, and the SDC views carry the
+  0.909 ns and 1.818 ns clocks.
+
+From the ``clk`` pin, at SS with extracted parasitics of both levels:
+
+========== ======== ========================== ======== ======
+Clock      Flops    Insertion delay            Limit    Skew
+========== ======== ========================== ======== ======
+core_clk   117,090  478.9 to 550.6 ps          595 ps   71.7 ps
+axi_clk    182      541.4 to 543.9 ps          714 ps   2.5 ps
+========== ======== ========================== ======== ======
 
 Figures
 -------

@@ -3,7 +3,7 @@ Kiosk-LDPC interface
 
 This document gives what is seen at the ports and registers of ``kiosk_top`` in release 1.1,
 fully enough to verify the block from. Release 1.0 differs only in two registers of the register
-bank (see Release 1.0). The decoding rules that decide the output data are in the specification and
+bank (see Release 1.0), and release 2.0 only in its clock frequencies (see Release 2.0). The decoding rules that decide the output data are in the specification and
 in the reference model.
 
 Ports
@@ -209,6 +209,25 @@ Offset     Release 1.0                                Release 1.1
            1 set, whether a codeword was found or not 1 and 0 both set
 0x020      not listed, reads 0 and ignores writes     REVISION, reads 0x00000011
 ========== ========================================== ==========================================
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the 1,100 MHz grade of release 1.1. Its ports, pins, registers and fields are those
+of release 1.1, and REVISION still reads 0x00000011, because the logic is the same. Only the clocks
+are faster:
+
+============ ================ ================ ==========================================
+Clock        Release 1.1      Release 2.0      Port budgets
+============ ================ ================ ==========================================
+``clk``      1.0 GHz          1,100 MHz        ``in_`` 450 ps, ``out_`` 400 ps
+AXI clock    500 MHz          550 MHz          ``s_axil_`` 1.0 ns
+scan shift   100 MHz          100 MHz
+============ ================ ================ ==========================================
+
+The AXI clock is ``clk`` divided by two in both releases, so with ``axi_phase`` from the 1,100 MHz
+controller it runs at 550 MHz. The port budgets keep their values in picoseconds, so they take a
+larger share of the shorter cycles.
 
 Scan
 ----

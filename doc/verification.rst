@@ -165,6 +165,11 @@ tile 1), because it is equivalent only while every tile carries it. Mutant 10 ch
 but fails the RTL's assertion that a halted tile's decoding state holds, which the mutant check
 does not read, since it takes the RTL without assertions. The others pass every run.
 
+The grade's tile configuration (release 2.0) runs the release 1.1 bench, so its default draw, the
+same 30 mutants as the tile's, catches 30, 96 and 106 through these records: 28 of 30 over all
+modules and 18 of 20 control mutants, with 10, 19, 91 and 97 surviving, each for the reason above
+(runs 61 and 64 of the run table).
+
 The flip-count survivors 30, 96 and 106 are answered by the three records of
 ``eco/cases/survivors.hex``, which ``eco/gen_survivors.py`` writes in the format of the vector
 files. The bench of release 1.1 sends them at the end of run ``axi``, and the bench and vector
