@@ -284,9 +284,9 @@ signoff: tile top eco-layout eco-synth grade
 	cat $(BUILD)/signoff/own_checks.log; \
 	exit $$status
 
-# the 1,100 MHz grade alone, with its own checks
+# the 1,100 MHz grade alone, with its own checks; its top's frozen check starts from the ECO's layout
 .PHONY: signoff-grade
-signoff-grade: grade eco-sources
+signoff-grade: grade eco-sources eco-layout
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks-2.0 THREADS=$(OWN_CHECK_THREADS) > $(BUILD)/signoff/own_checks_2.0.log 2>&1 & \
