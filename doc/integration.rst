@@ -233,7 +233,9 @@ so is the function. What changes for chip integration:
 - Cells. Both levels are placed and routed anew on the released floorplans, and use SLVT cells on
   the paths that needed them: 1,712 in the tile (5.4%) and 816 at the top (2.8%). The chip's fill
   and implant rules must accept SLVT cells beside RVT and LVT ones.
-- Power rises with the clock and the SLVT leakage (Figures).
+- Power at TT on the workload rises from 49.97 mW to 55.30 mW. Leakage, with SLVT about a hundred
+  times RVT's per cell, stays small: 0.042 mW in the top's own cells (0.036 mW in release 1.1) and
+  0.030 mW in each tile (0.009 mW). Power has no limit.
 - Views. The release 2.0 views of both levels lie in ``build/views/2.0/``, with the release column of
   their manifest reading 2.0. Every view is new, the tile's included, and the SDC views carry the
   0.909 ns and 1.818 ns clocks.
@@ -259,3 +261,7 @@ final DEF of that run.
 The release 1.1 figures come from the same command at commit ``05254eb`` (release 1.1), which
 built release 1.0 again to its recorded bytes and then the ECO, and signed off the tile, the
 release 1.0 top and the ECO (runs 49, 50 and 51), with the own checks of both releases.
+
+The release 2.0 figures come from ``make signoff-grade SIGNOFF_FLAGS=--release`` at commit
+``0e75167`` (release 2.0) from a clean checkout, which signed off the grade's tile and top (runs 64
+and 65), and from ``make own-checks-2.0`` on the same layout bytes.
