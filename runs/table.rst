@@ -61,11 +61,26 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 49  tile     release 1.1, make signoff      sign-off      \+28.4  0      8.7   ..        0     5255    31547
 50  top      release 1.1, release 1.0 top   sign-off      \+58.9  0      11.1  ..        0     4830    33464
 51  top      release 1.1, metal-only ECO    sign-off      \+58.9  0      11.1  ..        0     4830    33464
+52  tile     grade, synthesis at 0.909 ns   synthesis     -9      ..     ..    ..        ..    4274    26605
+53  top      grade, synthesis at 0.909 ns   synthesis     \+8     ..     ..    ..        ..    1871    10355
+54  tile     grade, released floorplan      detail place  \+42.2  0      17.5  1         ..    4996    28625
+55  top      grade, released floorplan      detail place  \+23.8  0      29.5  36        ..    3650    24565
+56  tile     grade, SLVT at the tree        final         \+25.6  0      8.3   ..        0     5293    31802
+57  top      grade, SLVT at the tree        final         \+4.6   0      13.2  ..        0     4563    29063
+58  top      grade, SLVT on the routes      final         \+13.6  0      13.2  ..        0     4563    29063
+59  top      grade, sign-off of run 58      sign-off      ..      ..     ..    ..        ..    ..      ..
+60  top      grade, gate-safe trunks        final         \+19.9  0      13.1  ..        0     4405    28722
+61  tile     grade, whole sign-off          sign-off      \+40.6  0      7.2   ..        0     5294    31837
+62  tile     grade, figures recorded        sign-off      \+40.6  0      7.2   ..        ..    5294    31837
+63  top      grade, figures recorded        sign-off      \+18.4  0      11.6  ..        ..    4410    28844
+64  tile     release 2.0                    sign-off      \+40.6  0      7.2   ..        0     5294    31837
+65  top      release 2.0                    sign-off      \+18.4  0      11.6  ..        0     4410    28844
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
 ``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 17 in
 ``03-back-end.rst``, runs 18 to 35 in ``05-full-pass.rst``, runs 36 to 46 in ``06-spares-and-closure.rst``, runs 47 and 48 in
-``07-release.rst``, runs 49 to 51 in ``08-eco.rst``. Sign-off hold is the worst over the corners
+``07-release.rst``, runs 49 to 51 in ``08-eco.rst``, runs 52 on in ``09-grade.rst``. From run 52
+the period is the grade's, 0.909 ns. Sign-off hold is the worst over the corners
 (FF); DRC is the router's count, and the sign-off deck's count in rows 11 and 24 on. Run 18 was also
 routed to see its cost (setup +10.9 ps, 34,543 cells) and then replaced by run 19.

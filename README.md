@@ -6,7 +6,8 @@ first-pass hard decoder has failed. Sixteen copies of one hardened decoder tile 
 decode each codeword at once, each under its own code automorphism and schedule, with up to 8
 bit-flipping iterations and, for the four best tiles, up to 4 layered offset min-sum iterations.
 A control top (`kiosk_top`) holds the double-buffered LLR store, the halt and selection control,
-the output unpermute and an AXI4-Lite register bank. The block is built on ASAP7 at 1.0 GHz.
+the output unpermute and an AXI4-Lite register bank. The block is built on ASAP7 at 1.0 GHz, and
+its release 2.0 grade at 1,100 MHz.
 
 ![Placed cells of the top by unit: the 4 x 4 tile array with outlines, the two spines between rows 0 and 1 and rows 2 and 3, the west strip and the north strip](doc/layout.png)
 
@@ -79,23 +80,81 @@ run) beside release 1.0's:
 | Nets rerouted, layers changed | none | .. | 36; M2, M3, V1, V2 |
 | DRC, LVS | stock block's classes only | pass | pass |
 
+## Release 2.0
+
+Release 2.0 is commit `0e75167`. It is the 1,100 MHz grade of both levels, a drop-in for release
+1.1: the same function, ports, pins, pin order, outline, layers, power grid and scan chains, with
+the core clock at 0.909 ns and the AXI clock, still the core clock divided by two, at 1.818 ns
+(`runs/09-grade.rst`). For chip integration:
+
+- Clocks: `clk` at 1,100 MHz and the block's AXI clock at 550 MHz. The port budgets, insertion
+  limits and skew limit keep their values in picoseconds (`doc/integration.rst`, Release 2.0).
+- Cells: both levels are placed and routed again on the released floorplans, with SLVT cells on
+  the paths that needed them, 5.4% of the tile's cells and 2.8% of the top's.
+- Power at TT on the workload rises from 49.97 mW to 55.30 mW.
+- Views: every view of both levels is new, in `build/views/2.0` (`make views`).
+
+The grade is built by `grade.mk` into `build/kiosk_tile_1100` and `build/kiosk_top_1100`. At that
+commit, from a clean checkout, `make signoff-grade SIGNOFF_FLAGS=--release` built both levels of
+the grade and ran the sign-off command with its release bars on each, with the project's own checks
+of the grade beside them:
+
+    SIGNOFF PASS kiosk_tile_1100: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS kiosk_top_1100: 32 passed; not applicable: antenna, rebuilt
+
+![Placed cells of the grade's top by unit, drawn as the release 1.0 picture](doc/layout_2.0.png)
+
+The figures of release 2.0 (runs 64 and 65, and the own checks of the same run) beside release
+1.1's (runs 49 and 51). The grade's tile is signed off with its own port budgets at 70% of the
+period outside the tile.
+
+| Target | Limit | 1.1 | 2.0 |
+|---|---|---|---|
+| Core clock, setup at SS | 1.0 ns in 1.1, 0.909 ns in 2.0; 5% OCV, 30 ps | tile +28.4 ps, top +58.9 ps, flat +21.3 ps | tile +40.6 ps, top +18.4 ps, flat +25.6 ps |
+| AXI clock, setup at SS | 2.0 ns in 1.1, 1.818 ns in 2.0 | .. | +177.7 ps at worst |
+| Hold, worst corner (FF) | 8 ps uncertainty | tile +8.7 ps, top +11.1 ps, flat +10.1 ps | tile +7.2 ps, top +11.6 ps, flat +10.1 ps |
+| Scan shift, 100 MHz | met | top +0.40 ns | top +0.39 ns |
+| Port skew at the top | 5% of the period: 50 / 45.4 ps | 40.0 ps | 33.4 ps |
+| Clock insertion, core / AXI | 595 / 714 ps | 551.0 / 538.2 ps | 550.6 / 543.9 ps |
+| Skew across the block | 100 ps | 89.2 ps | 71.7 ps |
+| SLVT share | at most 25% | 0% | tile 5.4%, top 2.8% |
+| Static IR drop | 1.0% tile, 2.0% top | 0.175%, 0.748% | 0.197%, 0.714% |
+| Power at TT, workload | none | 49.97 mW (tile 2.88 mW) | 55.30 mW (tile 3.19 mW) |
+| Latency, last beat to output | 400 cycles | 303 cycles | 303 cycles |
+| Halt latency | 3 cycles | 3 cycles | 3 cycles |
+| Scan chains | every chain shifts | 10 of 10 | 10 of 10 |
+| Mutants caught, default draw | 85% and 70% | tile 90% / 80%, top 90% / 85% | tile 93.3% / 90%, top 90% / 85% |
+| Coverage, top | 90% | 99.2% / 98.6% | 99.2% / 98.6% |
+| Outline, ports, pins, pin order | as released | .. | 0 changes at both levels |
+| Cells, cell area, wire (top) | none | 33,464, 4,830 um2, 869 mm | 28,844, 4,410 um2, 885 mm |
+| DRC, LVS | stock block's classes only | pass | pass, and two extra DRC draws of each level |
+
 ## Status
 
-Closed: both levels with ECO spare cells, signed off at release 1.0, and release 1.1 signed off as
-a metal-only ECO of the top, with the project's own checks of both releases within their limits and
+Closed: both levels with ECO spare cells, signed off at release 1.0; release 1.1 signed off as a
+metal-only ECO of the top; and release 2.0, the 1,100 MHz grade of both levels, signed off on the
+released floorplans, with the project's own checks of every release within their limits and
 `signoff/pending` empty. The release 1.0 RTL was frozen at commit `8c5feab` and has not changed,
-and the 1.1 change lives in `eco/kiosk_1.1.patch`. Open:
+the 1.1 change lives in `eco/kiosk_1.1.patch`, and the grade needed no RTL change. The
+equivalence checks of the top's netlists against their RTL now decide (`make equivalence-top`,
+`equivalence-eco`, `equivalence-grade`). Open:
 
-- Thin margins: hold at FF is +8.7 ps in the tile and +11.1 ps at the top, beyond the 8 ps of
-  uncertainty already taken, and the top's port skew is 40.0 ps against 50.
+- `make signoff` now rebuilds and signs off all five configurations (1.0 tile and top, the ECO,
+  and the grade's tile and top). It was not run whole from a clean checkout in this form. Each of
+  its parts was: the release 1.1 run of `make signoff` at `05254eb` for the first three, whose
+  layouts a clean checkout at the release 2.0 commit rebuilds to the same bytes, and
+  `make signoff-grade` for the grade (6,433 s, with the ECO built first for the frozen check).
+- Thin margins: hold at FF is +7.2 ps in the grade's tile and +8.7 ps in the 1.0 tile, beyond
+  the 8 ps of uncertainty already taken; the grade's top has +18.4 ps of setup at SS.
+- The tree step judges the port registers' spread on placement estimates, which read it at
+  17.9 ps where the routed wires give 33.0 ps, so the 35 ps check at the tree guards the tree's
+  build only (`runs/09-grade.rst`).
 - The DRC deck judges a sample of windows at each run. Four more draws of the tile and two of the
-  1.0 top passed on the same layout bytes before release 1.0. For the ECO,
-  one more draw (`--seed 2`) passed, and a second was stopped part way and not completed.
-- The equivalence check of the top's netlist against its RTL (`make equivalence-eco`) gives no
-  answer on either release, and is not part of `make signoff`. Sign-off's equiv and rtl checks stand
-  for it (`doc/verification.rst`, Project checks).
+  1.0 top passed before release 1.0, two of the ECO before and after release 1.1, and two of each
+  grade level on the release 2.0 bytes (`--seed 2` and `--seed 3`, all passed).
 - The mutant survivors of each draw are listed, with the reason each is not seen, in
   `doc/verification.rst`. Four tile survivors remain argued, without a proof.
+- CI took 1,381 s (23 minutes) on a clean checkout, beside the release run on a loaded machine on the landing's commit, against an aim of 20 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -135,8 +194,8 @@ comes from the floorplan check of the same layout.
 | `tb/` | self-checking top-level testbench and models of the instantiated kit cells |
 | `tests/` | the model's self-checks and the generated vectors in `tests/cases/` |
 | `eco/` | release 1.1: the RTL and bench patch, its vectors and their generators, and the ECO's scripts |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | stage scripts and settings by stage, floorplan and check scripts |
+| `constraints/` | SDC by level and mode (`func`, `shift`), the grade's in `*_1100/` |
+| `flow/` | stage scripts and settings by stage, floorplan and check scripts; the grade's settings in `*_1100.tcl` and its threshold swaps |
 | `tools/` | the tool commands, the synthesis script and the tools' versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
@@ -148,19 +207,23 @@ The test command, which CI runs on every landing:
     make check
 
 It runs the model's self-checks, the bench and its mutants through the sign-off command, the
-patched bench of release 1.1, the tile
-through global placement with its constraint, supply, floorplan and equivalence checks, and the
-early sign-off of both levels. `make tile top` builds both levels, and
+patched bench of release 1.1, the lock and design checks of the grade's configurations, the grade's
+tile through global placement with its constraint, supply, floorplan and equivalence checks, and
+the early sign-off of both levels. `make tile top` builds both levels, and
 a stage is rebuilt only when the content of its inputs changes. `make all` builds both levels
-to GDS, `make eco-layout` builds release 1.1's ECO on the release 1.0 top, and `make signoff`
-rebuilds all three and runs the sign-off command on the tile, the 1.0 top and the ECO, with the
-project's own checks across the hierarchy for both releases (clock insertion, flat timing, SLVT
-share, scan shift and halt latency). `THREADS` (8 by default, as every recorded layout was built) pins the layout's
+to GDS, `make eco-layout` builds release 1.1's ECO on the release 1.0 top, `make grade` builds
+both levels of the 1,100 MHz grade (`grade.mk`), and `make signoff` rebuilds all of them and runs
+the sign-off command on the five configurations (the 1.0 tile and top, the ECO, and the grade's
+tile and top), with the project's own checks across the hierarchy for every release (clock
+insertion, flat timing, SLVT share, scan shift and halt latency). `make signoff-grade` builds and
+signs off the grade alone, and `make equivalence-top`, `equivalence-eco` and `equivalence-grade`
+check the final netlists against their RTL. `THREADS` (8 by default, as every recorded layout was built) pins the layout's
 threads, so a plain `make all` repeats the recorded bytes; `SIGNOFF_JOBS` gives the sign-off runs
 more jobs, and `SIGNOFF_FLAGS=--release` applies the release bars. `make views` writes the
-hand-off views of release 1.0 into `build/views` and those of release 1.1 into `build/views/1.1`
-(`doc/integration.rst`), and `make layout-picture` draws the
-floorplan picture above into `build/layout.png`. CI
+hand-off views of release 1.0 into `build/views`, those of release 1.1 into `build/views/1.1` and
+those of release 2.0 into `build/views/2.0` (`doc/integration.rst`), and `make layout-picture` and
+`make layout-picture-2.0` draw the floorplan pictures into `build/layout.png` and
+`build/layout_2.0.png`. CI
 runs `make -j 8 -k --output-sync=target check THREADS=4`, its parts side by side.
 
 ## Tools needed
