@@ -66,3 +66,6 @@ define four_state
 	$(SIMULATE) sim -f $(1) --top kiosk_tb --seed $(3) --threads 1 $(2) +period_ns=1 > $(4) 2>&1 || { tail -20 $(4); false; }
 	tail -1 $(4) | grep -qx 'BENCH PASS' || { tail -20 $(4); false; }
 endef
+
+# one bench run of a file list on the simulator, at the grade's period, into a log; exits non-zero on a failed run
+bench_run = $(SIMULATE) sim -f $(1) --top kiosk_tb --seed 1 --threads 1 $(2) +period_ns=0.909 > $(3) 2>&1
