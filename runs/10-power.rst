@@ -1,0 +1,159 @@
+Release 2.1: power recovery of the 1,100 MHz grade
+==================================================
+
+Release 2.0 draws 55.30 mW at TT on the workload at 1,100 MHz (run 65), against 49.97 mW for
+release 1.1 at 1.0 GHz. Release 2.1 is to bring the grade back to at most 49.97 mW, 247.1 nJ over the
+workload's 4,944 ns against 2.0's 273.4 nJ, with every other target as in release 2.0. It is built
+by ``lp.mk`` into ``build/kiosk_tile_1100_lp`` and ``build/kiosk_top_1100_lp`` (the top over the
+2.1 tile) and signed off by ``signoff/kiosk_tile_1100_lp.toml`` and
+``signoff/kiosk_top_1100_lp.toml``.
+
+Power of release 2.0, measured before any change
+------------------------------------------------
+
+Made by ``make power-table-2.0`` from the sign-off runs of release 2.0 (runs 64 and 65): the
+sign-off command's per-instance power (its ``power/instances.tsv``) is grouped by
+``signoff/power_table.py`` over the netlist that the command read. Each register's internal power is
+split into its clock pin's share and the rest by ``signoff/power_split.tcl``, which computes each
+register's power with the workload's activity (the command's activity file of the same run) and
+again with every pin but the clock held still, on the flow's extracted parasitics. The registers'
+internal power it computes, 1.2083 mW for the tile and 2.0766 mW for the top, equals the command's.
+A register counts as gated when a clock gate stands between it and the clock port; the top's AXI
+registers, behind the divider, count as ungated.
+
+The tile, 3.193 mW (tile 0's activity in the workload):
+
+    ===================================  ===========  ============  ==========  ========  =====
+    Group                                Internal mW  Switching mW  Leakage mW  Total mW  Share
+    ===================================  ===========  ============  ==========  ========  =====
+    clock: tree buffers above the gates  0.217        0.360         0.000       0.577     18.1%
+    clock: tree buffers below the gates  0.086        0.156         0.002       0.245     7.7%
+    clock: gates                         0.048        0.005         0.000       0.053     1.6%
+    clock: pins of ungated registers     0.482        0.000         0.000       0.482     15.1%
+    clock: pins of gated registers       0.340        0.000         0.000       0.340     10.7%
+    registers: data, ungated             0.089        0.004         0.001       0.094     2.9%
+    registers: data, gated               0.298        0.070         0.004       0.372     11.6%
+    combinational: logic                 0.338        0.434         0.017       0.788     24.7%
+    combinational: repair buffers        0.047        0.189         0.006       0.242     7.6%
+    combinational: spare cells           0.000        0.000         0.000       0.000     0.0%
+
+    
+    ===========================================  ===========  ============  ==========  ========  =====
+    Unit                                         Internal mW  Switching mW  Leakage mW  Total mW  Share
+    ===========================================  ===========  ============  ==========  ========  =====
+    pin registers and logic without a unit name  0.803        0.438         0.017       1.258     39.4%
+    clock tree                                   0.303        0.516         0.002       0.822     25.7%
+    u_datapath                                   0.290        0.051         0.001       0.342     10.7%
+    repair buffers                               0.047        0.189         0.006       0.242     7.6%
+    u_control                                    0.191        0.015         0.001       0.207     6.5%
+    u_posterior                                  0.171        0.006         0.001       0.178     5.6%
+    u_check                                      0.084        0.003         0.001       0.088     2.8%
+    u_metric                                     0.055        0.000         0.000       0.055     1.7%
+    spare cells                                  0.000        0.000         0.000       0.000     0.0%
+    ===========================================  ===========  ============  ==========  ========  =====
+
+"Pin registers and logic without a unit name" holds the pin registers and the logic that synthesis
+left without a hierarchical name, so the units below it are their registers and named cells only.
+Registers on the ungated clock, and the gates with the most clock pin power:
+
+    
+    =========================  ====  ========
+    Ungated register           Bits  Total mW
+    =========================  ====  ========
+    bc_data_q                  256   0.330
+    rd_data                    64    0.086
+    u_metric.slot_sum_q        28    0.035
+    u_control.start_select     20    0.027
+    st_metric                  12    0.016
+    u_metric.metric            12    0.016
+    u_control.beat_select      5     0.012
+    u_control.rotation_select  4     0.010
+    =========================  ====  ========
+    
+    ==========================================  =========  =============
+    Clock gate                                  Registers  Clock pins mW
+    ==========================================  =========  =============
+    u_control.u_sequencer_gate.u_icg            186        0.099
+    u_datapath.u_read_gate.u_icg                480        0.046
+    u_datapath.u_message_gate.u_icg             288        0.028
+    u_datapath.u_update_gate.u_icg              240        0.023
+    u_datapath.u_merge_gate.u_icg               208        0.020
+    u_check.u_syndrome_gate.u_icg               64         0.018
+    u_datapath.u_subtract_gate.u_icg            176        0.017
+    u_datapath.g_buffer[2].u_buffer_gate.u_icg  192        0.004
+    ==========================================  =========  =============
+
+The top, 4.255 mW (its own cells, the tiles apart):
+
+    ===================================  ===========  ============  ==========  ========  =====
+    Group                                Internal mW  Switching mW  Leakage mW  Total mW  Share
+    ===================================  ===========  ============  ==========  ========  =====
+    clock: tree buffers above the gates  0.582        0.833         0.000       1.415     33.3%
+    clock: tree buffers below the gates  0.021        0.036         0.001       0.059     1.4%
+    clock: gates                         0.004        0.000         0.000       0.005     0.1%
+    clock: pins of ungated registers     1.692        0.000         0.000       1.692     39.8%
+    clock: pins of gated registers       0.005        0.000         0.000       0.005     0.1%
+    registers: data, ungated             0.315        0.009         0.002       0.325     7.6%
+    registers: data, gated               0.072        0.001         0.001       0.074     1.8%
+    combinational: logic                 0.053        0.068         0.007       0.127     3.0%
+    combinational: repair buffers        0.215        0.303         0.033       0.552     13.0%
+    combinational: spare cells           0.000        0.000         0.000       0.000     0.0%
+
+    spare cells                                  0.000        0.000         0.000       0.000     0.0%
+    g_tile[0]                                    0.000        0.000         0.000       0.000     0.0%
+    g_tile[1]                                    0.000        0.000         0.000       0.000     0.0%
+    g_tile[2]                                    0.000        0.000         0.000       0.000     0.0%
+    g_tile[4]                                    0.000        0.000         0.000       0.000     0.0%
+    g_tile[8]                                    0.000        0.000         0.000       0.000     0.0%
+    g_tile[10]                                   0.000        0.000         0.000       0.000     0.0%
+    g_tile[12]                                   0.000        0.000         0.000       0.000     0.0%
+    g_tile[3]                                    0.000        0.000         0.000       0.000     0.0%
+    g_tile[5]                                    0.000        0.000         0.000       0.000     0.0%
+    g_tile[6]                                    0.000        0.000         0.000       0.000     0.0%
+    g_tile[9]                                    0.000        0.000         0.000       0.000     0.0%
+    g_tile[11]                                   0.000        0.000         0.000       0.000     0.0%
+
+The tile by phase. Three windows of the workload, each one phase of tile 0 in one codeword, were
+run by the sign-off command's power check alone with a window set (``signoff/measure/``,
+``signoff run signoff/measure/kiosk_tile_1100_NAME.toml --only power``). The windows' times come
+from a run of the workload on the register-transfer code with tile 0's phase registers printed:
+bit flipping of the first codeword (120.6 to 157.0 ns), the min-sum phase of the first codeword, in
+which tile 0 is chosen (162.4 to 341.7 ns), and the min-sum phase of the second codeword, in which
+tile 0 is halted and not chosen (418.1 to 622.0 ns).
+
+==============  =======  ========  =========  =======  ==========  ==========  =============
+Window          ns       Total mW  Clock mW   Sequ mW  Combi mW    Leakage mW  Energy nJ
+==============  =======  ========  =========  =======  ==========  ==========  =============
+bit flipping    36.4     3.849     1.037      1.519    1.293       0.035       0.140
+min-sum         179.3    7.626     1.330      2.931    3.364       0.029       1.367
+not chosen      203.8    1.475     0.650      0.670    0.154       0.037       0.301
+whole workload  4,949.7  3.193     0.875      1.287    1.031       0.030       15.80
+==============  =======  ========  =========  =======  ==========  ==========  =============
+
+("Clock", "Sequ" and "Combi" are the command's clock, sequential and combinational figures, which
+group cells otherwise than the table above.) A tile that is not chosen draws 1.47 mW, of which
+0.65 mW is clock network and 0.67 mW registers, nearly all clock pins: its decoding registers are
+behind gates that are closed, so what keeps drawing is the tree above the gates and the ungated
+registers.
+
+What the table says
+-------------------
+
+- The clock network and the registers' clock pins are 63% of the tile (2.00 of 3.19 mW): the tree
+  above the gates 0.577 mW, the clock pins of the 434 ungated registers 0.482 mW, the tree below
+  the gates 0.245 mW, the gated registers' clock pins 0.340 mW.
+- Of the ungated registers, the broadcast pin register (``bc_data_q``, 256 bits, 0.330 mW) and the
+  read-out register (``rd_data``, 64 bits, 0.086 mW) are nine tenths. The broadcast register is
+  read only in the cycle after a valid beat, and the read-out register loads zero in every cycle
+  without read-out; both take something new in a few cycles a codeword.
+- The tree above the gates drives the 434 ungated registers and the 96 gates' clock pins: the
+  ungated registers are most of its load, so gating them shrinks that tree too. A tree built from
+  smaller buffers alone would reach only the tree's internal power (0.217 mW above the gates).
+- Leakage is 0.030 mW of the tile (0.9%): as the plan's review said, the gap is switching and
+  internal power, not SLVT leakage.
+- The top's own 4.255 mW is mostly clock too: 1.69 mW in the clock pins of 1,411 ungated registers
+  and 1.42 mW in its tree. The plan leaves the top's RTL as it is unless the tiles fall short.
+
+Not measured: the sixteen tiles' mean power from each tile's own activity (review finding H2) was
+not run; the command counts every tile at tile 0's activity.
+
