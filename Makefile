@@ -305,3 +305,5 @@ include eco/eco.mk
 include eco/check.mk
 include eco/layout.mk
 include grade.mk
+include lp.mk
+include tests/lockstep/lockstep.mk
