@@ -69,3 +69,12 @@ endef
 
 # one bench run of a file list on the simulator, at the grade's period, into a log; exits non-zero on a failed run
 bench_run = $(SIMULATE) sim -f $(1) --top kiosk_tb --seed 1 --threads 1 $(2) +period_ns=0.909 > $(3) 2>&1
+
+# equivalence at the outputs alone, registers unmatched, from three cycles of reset with scan held off
+# arguments: golden netlist, candidate netlist, top, work folder (real, not under a link), libraries
+define output_equivalence
+	rm -rf $(4) && mkdir -p $(4)/in && cp $(1) $(4)/in/golden.v && cp $(2) $(4)/in/candidate.v
+	cd $(4) && eqcheck in/golden.v in/candidate.v --top $(3) $(addprefix --lib ,$(5)) --mode reset --clock clk \
+	  --reset rst=1 --reset-cycles 3 --const scan_en=0 --report report.txt --log eq.log --threads 4 --wall 900 \
+	  > run.log 2>&1; status=$$?; grep -E '^(EQUIVALENT|NOT EQUIVALENT|INCONCLUSIVE)' run.log; exit $$status
+endef
