@@ -93,3 +93,8 @@ power-table-2.0:
 power-table-2.1:
 	$(call power_table,kiosk_tile_1100_lp)
 	$(call power_table,kiosk_top_1100_lp,$(BUILD)/kiosk_tile_1100_lp/kiosk_tile.lef)
+
+# the 2.1 tile against the grade's tile at its outputs, the held registers left unmatched
+.PHONY: equivalence-lp-outputs
+equivalence-lp-outputs: $(BUILD)/kiosk_tile_1100/synth.v $(BUILD)/kiosk_tile_1100_lp/synth.v
+	$(call output_equivalence,$(BUILD)/kiosk_tile_1100/synth.v,$(BUILD)/kiosk_tile_1100_lp/synth.v,kiosk_tile,$(realpath $(BUILD))/eq_lp,$(call corner_libs,SS))

@@ -270,3 +270,59 @@ The last three rows come from reading release 1.1.
      - The grade's tile configuration runs the release 1.1 bench.
      - sign-off mutants of ``kiosk_tile_1100`` (mutants 30, 96 and 106 caught; 10, 19, 91 and 97
        survive)
+
+Release 2.1: power recovery of the grade
+----------------------------------------
+
+The plan of release 2.1, the 1,100 MHz grade brought back to release 1.1's 49.97 mW, was read
+against release 2.0 before any change. The findings below were fixed in the plan. Rows whose test
+has not run yet say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Release 1.1's power scaled to 1,100 MHz is 54.97 mW and 2.0 reads 55.30 mW, so the gap is
+       switching and internal power, and sizing or threshold recovery could return at most the
+       0.33 mW of SLVT leakage while spending the margins that SLVT bought.
+     - high
+     - The aim is also stated as workload energy, recovery is sought in the tiles' clock and
+       register power, and sizing recovery comes last.
+     - the measured table by group, unit, register class and phase, before any change
+       (``runs/10-power.rst``: tile leakage 0.030 of 3.193 mW, clock and clock pins 63%)
+   * - H2
+     - The workload chooses tile 0 for min-sum in 6 of 20 codewords against a mean of 5, so a
+       saving in the phases where a tile is not chosen counts at 14/15 of its mean effect.
+     - medium
+     - The record gives the sixteen tiles' mean from each tile's own activity beside the command's
+       figure.
+     - not run yet: the sixteen tiles' own activity runs are open (``runs/10-power.rst``)
+   * - H3
+     - An RTL parameter set in synthesis alone leaves the bench and rtl checks on the default
+       logic, and a top edit near the 1.1 patch's hunks stops 1.1 and 2.0 from building.
+     - high
+     - The RTL change is ``eco/kiosk_2.1.patch``, applied after the 1.1 patch to a copy of its own
+       (``build/eco21/src``) that the 2.1 design files name; it changes the tile alone.
+     - the 2.1 configurations' bench and rtl checks on the patched copy, and the 1.0, 1.1 and 2.0
+       byte checks: not run yet
+   * - H4
+     - A gate that reopens a cycle late in a tile that is not chosen changes its weight with no
+       output moving in most runs, and register-matched equivalence fails on any held register.
+     - high
+     - ``make lockstep`` runs every locked bench run on 2.0's and 2.1's code at once and compares
+       the top's outputs and every tile's ``st_`` and ``rd_`` registers in every cycle.
+     - ``make lockstep`` (12 runs, 0 differences), ``make lockstep-fault`` (the broadcast gate
+       opened a cycle late: differences from the first codeword on, the run fails)
+   * - H5
+     - The tree step's spread estimate read 17.9 ps where the routes gave 33.0 ps, so a tree that
+       passes 35 ps can route to about 47 ps and fail 45.4 ps.
+     - medium
+     - The 2.1 top's tree step holds the estimate to 24 ps (``flow/kiosk_top_1100_lp.tcl``), and
+       each tree attempt is judged on its routed port skew, insertion and skew.
+     - the 2.1 top's tree and sign-off: not run yet

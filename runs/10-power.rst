@@ -157,3 +157,108 @@ What the table says
 Not measured: the sixteen tiles' mean power from each tile's own activity (review finding H2) was
 not run; the command counts every tile at tile 0's activity.
 
+The order of the levers
+-----------------------
+
+The plan puts the clock trees first, then the register-transfer code, then sizing. The table shows
+that the tree above the gates is driven mostly by the ungated registers' clock pins, and that a
+tree of smaller buffers reaches only its internal power (0.217 mW of the tile). The first attempt
+therefore takes the register-transfer lever, which takes those registers off the free-running tree
+and so shrinks it as well; no attempt on the tree alone has been run.
+
+Attempt 1: gates on the idle pin registers (runs 66 to 69)
+----------------------------------------------------------
+
+Aimed at the rows "clock: pins of ungated registers" (0.482 mW) and "clock: tree buffers above the
+gates" (0.577 mW). ``eco/kiosk_2.1.patch`` puts four of the tile's ungated register groups behind
+gates of their own, each opened only where the register takes something that is read:
+
+- ``bc_data_q`` (256 bits): opened by the broadcast's valid at the pin, so the register loads on a
+  valid beat alone. Its value is read only in the cycle after a valid beat: load writes are enabled
+  by the valid register, and the metric's beat is the metric phase and the valid register.
+- ``rd_data`` (64 bits): opened in a read-out cycle, the cycle after one (``rd_valid``) and reset.
+  It loads zero in every other cycle, so it already holds zero there.
+- the metric's slot sums (28 bits): opened on a metric beat; they are read only in the cycle after
+  one (``pending``).
+- the metric's sum and valid flag (13 bits): opened on a reset, a start or a pending beat, the only
+  cycles in which they change.
+
+Checks of the change, on the register-transfer code:
+
+- ``make lockstep``: all twelve locked bench runs on 2.0's and 2.1's code at once, comparing the
+  top's 14 outputs and each tile's ``st_`` and ``rd_`` registers in every cycle: 0 differences
+  over 57,545 cycles, and every bench run passed. ``make lockstep-fault``, the broadcast gate
+  opened by the valid register (a cycle late): tile 0's ``st_converged`` differs at 113 ns, and
+  the run fails.
+- The bench's ``workload`` run on the 2.1 code alone passed (latency 303 cycles).
+- Equivalence of the 2.1 tile's synthesized netlist with the grade's at the outputs, registers
+  unmatched, from reset (``make equivalence-lp-outputs``): the tool gave no answer after 510 s,
+  when its search budget ran out (exit 2, inconclusive); it found no relation between the held registers and their
+  counterparts, and named the four new gates as registers without a partner
+  (``tools/excerpts.rst``). The lockstep comparison stands for it.
+
+Synthesis gave 27,452 cells (4,394 um2) against 26,605 (4,274 um2), with its estimate 125 ps short
+on the metric's slot sums (from ``beat_select`` to ``slot_sum_q``, now behind their gate), where
+the grade's was 9 ps short; why the estimate moved on an unchanged path was not found. The layout
+closed it: the tile routed with +17.3 ps of setup and +10.9 ps of hold in the flow (run 68;
+release 2.0's tile routed +25.6 / +8.3 ps), 33,536 cells, 5,497 um2 (31,802 and 5,293 um2 in
+2.0), SLVT 7.0% at the swap step.
+
+The sign-off command's power and clocks checks on the 2.1 tile (``--only power,clocks``):
+
+==========================  =========  =========
+Figure                      2.0        2.1
+==========================  =========  =========
+power, mW                   3.193      2.640
+internal, mW                1.945      1.493
+switching, mW               1.218      1.108
+leakage, mW                 0.030      0.040
+clock network, mW           0.875      0.748
+sequential, mW              1.287      0.845
+combinational, mW           1.031      1.048
+workload energy, nJ         15.80      13.07
+clock latency at SS, ps     204.7      202.6
+clock skew, ps              23.8       22.6
+port skew, ps               7.6        9.9
+==========================  =========  =========
+
+The 2.1 tile's table, made as release 2.0's (``signoff/power_table.py`` and ``signoff/power_split.tcl``
+on this run):
+
+    ===================================  ===========  ============  ==========  ========  =====
+    Group                                Internal mW  Switching mW  Leakage mW  Total mW  Share
+    ===================================  ===========  ============  ==========  ========  =====
+    clock: tree buffers above the gates  0.214        0.231         0.000       0.445     16.9%
+    clock: tree buffers below the gates  0.088        0.158         0.003       0.248     9.4%
+    clock: gates                         0.049        0.005         0.000       0.054     2.1%
+    clock: pins of ungated registers     0.087        0.000         0.000       0.087     3.3%
+    clock: pins of gated registers       0.350        0.000         0.000       0.350     13.2%
+    registers: data, ungated             0.019        0.000         0.001       0.019     0.7%
+    registers: data, gated               0.308        0.072         0.010       0.389     14.7%
+    combinational: logic                 0.331        0.440         0.018       0.788     29.9%
+    combinational: repair buffers        0.049        0.203         0.008       0.260     9.8%
+    combinational: spare cells           0.000        0.000         0.000       0.000     0.0%
+
+The ungated registers' clock pins fell from 0.482 to 0.087 mW and the tree above the gates from
+0.577 to 0.445 mW, its switching power alone: its internal power (0.214 mW) is that of the same
+buffers, which a tree attempt could still reach.
+
+The tile falls by 0.553 mW (17.3%), beyond the 10.4% the plan asked of it. Counted as the command
+counts the top (sixteen tiles at tile 0's activity and the top's own 4.255 mW of release 2.0), that
+is 16 x 2.640 + 4.255 = 46.5 mW against the goal of 49.97 mW; this is an estimate from the tile's
+run, not the top's, which has not run. Leakage rose 0.010 mW with the larger tile and its SLVT.
+
+The top over this tile did not build. Its tree step ended 6.0 ps short (run 69; the grade's top
+ended it +3.2 ps over), and the threshold swap step began 13.9 ps short on the
+broadcast into tile 15 (``bc_data[76]``) where the grade's began +4.9 ps over, swapped 23.3% of the
+cells and stopped on its own budget of 12%. The cause is in the tile: the broadcast register now
+takes its clock through the new gate, and the tree builder clocked it early, 185.2 ps at SS in the
+routed tile against the tile's mean of 202.6 ps, so its input budget at the tile's pins, which is
+set against the mean, leaves the top's broadcast 17 ps less. A delay on early leaves at the tree
+step (the existing ``delay_early_leaves`` with a threshold of 15 ps, then 8 ps) found the
+broadcast leaves within 12 ps of the mean by the placement estimate and did not reach them; that
+trial was dropped and the settings are as committed.
+
+Open: the broadcast branch's clock in the tile, to be brought to the mean and judged on the routed
+arrival, then the top, both sign-offs, the sixteen tiles' own-activity mean (H2), and the figures
+of the before-and-after table.

@@ -75,12 +75,16 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 63  top      grade, figures recorded        sign-off      \+18.4  0      11.6  ..        ..    4410    28844
 64  tile     release 2.0                    sign-off      \+40.6  0      7.2   ..        0     5294    31837
 65  top      release 2.0                    sign-off      \+18.4  0      11.6  ..        0     4410    28844
+66  tile     2.1, pin register gates        synthesis     -125    ..     ..    ..        ..    4394    27452
+67  tile     2.1, pin register gates        global route  \+17.2  0      10.0  1         ..    5464    33091
+68  tile     2.1, pin register gates        final         \+17.3  0      10.9  ..        0     5497    33536
+69  top      2.1, over run 68               clock tree    -6.0    -8.8   10.2  ..        ..    3577    24840
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
 ``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 17 in
 ``03-back-end.rst``, runs 18 to 35 in ``05-full-pass.rst``, runs 36 to 46 in ``06-spares-and-closure.rst``, runs 47 and 48 in
-``07-release.rst``, runs 49 to 51 in ``08-eco.rst``, runs 52 on in ``09-grade.rst``. From run 52
+``07-release.rst``, runs 49 to 51 in ``08-eco.rst``, runs 52 to 65 in ``09-grade.rst``, runs 66 on in ``10-power.rst``. From run 52
 the period is the grade's, 0.909 ns. Sign-off hold is the worst over the corners
 (FF); DRC is the router's count, and the sign-off deck's count in rows 11 and 24 on. Run 18 was also
 routed to see its cost (setup +10.9 ps, 34,543 cells) and then replaced by run 19.

@@ -129,6 +129,24 @@ period outside the tile.
 | Cells, cell area, wire (top) | none | 33,464, 4,830 um2, 869 mm | 28,844, 4,410 um2, 885 mm |
 | DRC, LVS | stock block's classes only | pass | pass, and two extra DRC draws of each level |
 
+## Release 2.1 (in work, not signed off)
+
+Release 2.1 is to be release 2.0 with its power brought back to release 1.1's 49.97 mW at TT on the
+workload, every other target as in release 2.0 (`runs/10-power.rst`). It is not released: neither
+configuration has been signed off yet. What stands:
+
+- The power of release 2.0 is measured by group, unit, register class and phase
+  (`make power-table-2.0`): the tile's clock network and clock pins are 63% of its 3.19 mW, and
+  the ungated broadcast and read-out pin registers 0.42 mW of it.
+- The register-transfer change is `eco/kiosk_2.1.patch`, applied after the 1.1 patch to a copy of
+  its own: the tile's broadcast, read-out and metric registers that idle between beats take their
+  clock through gates of their own. `make lockstep` compares 2.0's and 2.1's code in every cycle
+  on every locked bench run (0 differences), and fails on a gate that opens a cycle late
+  (`make lockstep-fault`).
+- `lp.mk` builds `build/kiosk_tile_1100_lp` and `build/kiosk_top_1100_lp`, signed off by
+  `signoff/kiosk_tile_1100_lp.toml` and `signoff/kiosk_top_1100_lp.toml`. The 2.1 tile routes
+  with +17.3 ps of setup in the flow; the 2.1 top does not yet build (below).
+
 ## Status
 
 Closed: both levels with ECO spare cells, signed off at release 1.0; release 1.1 signed off as a
@@ -155,6 +173,15 @@ equivalence checks of the top's netlists against their RTL now decide (`make equ
 - The mutant survivors of each draw are listed, with the reason each is not seen, in
   `doc/verification.rst`. Four tile survivors remain argued, without a proof.
 - CI took 1,381 s (23 minutes) on a clean checkout, beside the release run on a loaded machine on the landing's commit, against an aim of 20 minutes.
+- Release 2.1 is open: the 2.1 top stops at its threshold swap, whose budget the tile's new
+  broadcast timing overran (`runs/10-power.rst`), so neither 2.1 configuration is signed off,
+  its power goal is not yet judged, and `make signoff` does not yet rebuild and compare the
+  earlier releases' bytes before signing off 2.1.
+
+### Release 1.0's figures
+
+The table gives release 1.0's figures; those of releases 1.1 and 2.0 stand in their own sections
+above.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
