@@ -24,6 +24,22 @@ if {[info exists CLOCK_DELAY]} {
   delay_early_leaves {*}$CLOCK_DELAY $CLOCK_OFFSET_REGISTERS $CLOCK_DELAY_GATES
   estimate_parasitics -placement
 }
+# a gated branch that the tree builder clocks early gets buffers after its gate, where the level
+# asks for it: gate instance, buffer cell and count, in triples
+if {[info exists CLOCK_GATE_DELAY]} {
+  foreach {gate cell count} $CLOCK_GATE_DELAY {
+    set inst [[ord::get_db_block] findInst $gate]
+    if {$inst eq "NULL"} {
+      error "clock gate delay: no instance $gate"
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set net [[$inst findITerm GCLK] getNet]
+      insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name clock_gate_delay -net_name clock_gate_delay
+    }
+    puts "clock gate delay: $count $cell after $gate"
+  }
+  estimate_parasitics -placement
+}
 if {[info exists PORT_SPREAD]} {
   lassign $PORT_SPREAD clock scene limit
   set spread [port_register_spread $clock $scene $CLOCK_OFFSET_REGISTERS]

@@ -259,6 +259,16 @@ step (the existing ``delay_early_leaves`` with a threshold of 15 ps, then 8 ps) 
 broadcast leaves within 12 ps of the mean by the placement estimate and did not reach them; that
 trial was dropped and the settings are as committed.
 
-Open: the broadcast branch's clock in the tile, to be brought to the mean and judged on the routed
+A second step then aimed at that clock: the tree step takes a new setting, ``CLOCK_GATE_DELAY``
+(``flow/cts.tcl``), that puts buffers after a named gate, and the 2.1 tile puts BUFx4f cells after
+the broadcast gate. With one buffer the routed broadcast register was clocked at 194.2 ps; with two
+at 213.5 ps against the SDC's mean of 225.0 ps (run 70: +14.1 ps setup, +10.1 ps hold in the flow,
+33,918 cells, 5,521 um2; the broadcast inputs remain the tile's worst paths, through hold buffers).
+Over that tile the top's tree step ended 4.8 ps short (run 71), now on the read-out from the tiles
+(``u_output.readout_q[51]``) and no longer on the broadcast, and the threshold swap again stopped on
+its budget (16.9% against 12%). The read-out register sits behind the new read-out gate; its clock
+arrival in the tile was not read. The tile's power was not measured again after this step.
+
+Open: the read-out branch's clock in the tile, to be brought to the mean and judged on the routed
 arrival, then the top, both sign-offs, the sixteen tiles' own-activity mean (H2), and the figures
 of the before-and-after table.

@@ -79,6 +79,8 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 67  tile     2.1, pin register gates        global route  \+17.2  0      10.0  1         ..    5464    33091
 68  tile     2.1, pin register gates        final         \+17.3  0      10.9  ..        0     5497    33536
 69  top      2.1, over run 68               clock tree    -6.0    -8.8   10.2  ..        ..    3577    24840
+70  tile     2.1, broadcast gate delayed    final         \+14.1  0      10.1  ..        0     5521    33918
+71  top      2.1, over run 70               clock tree    -4.8    -18.5  9.9   ..        ..    3393    24040
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in

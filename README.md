@@ -145,7 +145,8 @@ configuration has been signed off yet. What stands:
   (`make lockstep-fault`).
 - `lp.mk` builds `build/kiosk_tile_1100_lp` and `build/kiosk_top_1100_lp`, signed off by
   `signoff/kiosk_tile_1100_lp.toml` and `signoff/kiosk_top_1100_lp.toml`. The 2.1 tile routes
-  with +17.3 ps of setup in the flow; the 2.1 top does not yet build (below).
+  with +14.1 ps of setup in the flow and drew 2.640 mW (before its broadcast branch was delayed);
+  the 2.1 top does not yet build (below).
 
 ## Status
 
@@ -174,7 +175,8 @@ equivalence checks of the top's netlists against their RTL now decide (`make equ
   `doc/verification.rst`. Four tile survivors remain argued, without a proof.
 - CI took 1,381 s (23 minutes) on a clean checkout, beside the release run on a loaded machine on the landing's commit, against an aim of 20 minutes.
 - Release 2.1 is open: the 2.1 top stops at its threshold swap, whose budget the tile's new
-  broadcast timing overran (`runs/10-power.rst`), so neither 2.1 configuration is signed off,
+  gated branches' clock timing overran, first on the broadcast and, with the broadcast branch
+  delayed, on the read-out (`runs/10-power.rst`), so neither 2.1 configuration is signed off,
   its power goal is not yet judged, and `make signoff` does not yet rebuild and compare the
   earlier releases' bytes before signing off 2.1.
 
