@@ -236,9 +236,10 @@ The test command, which CI runs on every landing:
     make check
 
 It runs the model's self-checks, the bench and its mutants through the sign-off command, the
-patched bench of release 1.1, the lock and design checks of the grade's configurations, the grade's
-tile through global placement with its constraint, supply, floorplan and equivalence checks, and
-the early sign-off of both levels. `make tile top` builds both levels, and
+patched bench of release 1.1, the lock and design checks of the grade's and release 2.1's
+configurations, the lockstep comparison of release 2.0's and 2.1's code (`make lockstep`), release
+2.1's tile through global placement with its constraint, supply, floorplan and equivalence checks,
+and the early sign-off of both levels. `make tile top` builds both levels, and
 a stage is rebuilt only when the content of its inputs changes. `make all` builds both levels
 to GDS, `make eco-layout` builds release 1.1's ECO on the release 1.0 top, `make grade` builds
 both levels of the 1,100 MHz grade (`grade.mk`), and `make signoff` rebuilds all of them and runs
@@ -252,7 +253,10 @@ more jobs, and `SIGNOFF_FLAGS=--release` applies the release bars. `make views` 
 hand-off views of release 1.0 into `build/views`, those of release 1.1 into `build/views/1.1` and
 those of release 2.0 into `build/views/2.0` (`doc/integration.rst`), and `make layout-picture` and
 `make layout-picture-2.0` draw the floorplan pictures into `build/layout.png` and
-`build/layout_2.0.png`. CI
+`build/layout_2.0.png`. For release 2.1, `make lp` builds both levels (`lp.mk`), `make
+lockstep-fault` shows the lockstep comparison failing on a late gate, and `make power-table-2.0`
+and `power-table-2.1` group each level's power from its sign-off run by group, unit and register
+class. CI
 runs `make -j 8 -k --output-sync=target check THREADS=4`, its parts side by side.
 
 ## Tools needed
