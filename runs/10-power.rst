@@ -266,8 +266,9 @@ at 213.5 ps against the SDC's mean of 225.0 ps (run 70: +14.1 ps setup, +10.1 ps
 33,918 cells, 5,521 um2; the broadcast inputs remain the tile's worst paths, through hold buffers).
 Over that tile the top's tree step ended 4.8 ps short (run 71), now on the read-out from the tiles
 (``u_output.readout_q[51]``) and no longer on the broadcast, and the threshold swap again stopped on
-its budget (16.9% against 12%). The read-out register sits behind the new read-out gate; its clock
-arrival in the tile was not read. The tile's power was not measured again after this step.
+its budget (16.9% against 12%). The read-out register sits behind the new read-out gate: the 2.1 tile's SS timing view gives
+``rd_data[51]`` a clock-to-output 8 ps later than release 2.0's (303.7 against 295.5 ps at the
+table's first load), where a delay after the gate cannot help. The tile's power was not measured again after this step.
 
 Open: the read-out branch's clock in the tile, to be brought to the mean and judged on the routed
 arrival, then the top, both sign-offs, the sixteen tiles' own-activity mean (H2), and the figures
