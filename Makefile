@@ -188,10 +188,10 @@ CI_TILE ?= kiosk_tile
 ci-tile: $(BUILD)/$(CI_TILE)/global_place.odb
 	CHECK_STAGE=global_place CHECK_MODE=func $(call layout,$(CI_TILE),check_constraints)
 	CHECK_STAGE=global_place CHECK_MODE=shift $(call layout,$(CI_TILE),check_constraints)
-	python3 flow/check_floorplan.py --level tile --settings $(or $($(CI_TILE)_SETTINGS),flow/$(CI_TILE).tcl) \
+	python3 flow/check_floorplan.py --level tile --settings $(firstword $(or $($(CI_TILE)_SETTINGS),flow/$(CI_TILE).tcl)) \
 	  --limits signoff/kiosk_tile.limits.toml --netlist $(BUILD)/$(CI_TILE)/synth.v --def $(BUILD)/$(CI_TILE)/global_place.def
 equivalence-tile: $(BUILD)/$(CI_TILE)/global_place.odb
-	$(call equivalence,kiosk_tile,$(BUILD)/$(CI_TILE)/global_place.v,$(kiosk_tile_RTL),,$(kiosk_tile_CLOCKS),$(CI_TILE))
+	$(call equivalence,kiosk_tile,$(BUILD)/$(CI_TILE)/global_place.v,$(or $($(CI_TILE)_RTL),$(kiosk_tile_RTL)),,$(kiosk_tile_CLOCKS),$(CI_TILE))
 
 check-floorplan: $(BUILD)/kiosk_tile/detail_place.odb $(BUILD)/kiosk_top/detail_place.odb
 	python3 flow/check_floorplan.py --level tile --settings flow/kiosk_tile.tcl --limits signoff/kiosk_tile.limits.toml \

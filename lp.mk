@@ -21,7 +21,7 @@ $(LP_TOP_RTL): $(LP_SRC)/patched ;
 
 # tile
 kiosk_tile_1100_lp_LEVEL := kiosk_tile
-kiosk_tile_1100_lp_SETTINGS := flow/kiosk_tile_1100.tcl flow/kiosk_tile.tcl
+kiosk_tile_1100_lp_SETTINGS := flow/kiosk_tile.tcl flow/kiosk_tile_1100.tcl
 kiosk_tile_1100_lp_PLAN := $(BUILD)/kiosk_tile/floorplan_plan.tcl
 kiosk_tile_1100_lp_RTL = $(LP_TILE_RTL)
 kiosk_tile_1100_lp_SYNTH_ENV = $(call grade_synth_env,kiosk_tile)
@@ -32,7 +32,7 @@ kiosk_tile_1100_lp_SC_LEFS := $(GRADE_LEFS)
 
 # top, over the 2.1 tile, with release 1.1's function
 kiosk_top_1100_lp_LEVEL := kiosk_top
-kiosk_top_1100_lp_SETTINGS := flow/kiosk_top_1100.tcl flow/kiosk_top.tcl
+kiosk_top_1100_lp_SETTINGS := flow/kiosk_top.tcl flow/kiosk_top_1100.tcl
 kiosk_top_1100_lp_PLAN := $(BUILD)/kiosk_top/floorplan_plan.tcl
 kiosk_top_1100_lp_RTL = $(LP_TOP_RTL)
 kiosk_top_1100_lp_BLACKBOXES := kiosk_tile
