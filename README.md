@@ -173,7 +173,7 @@ equivalence checks of the top's netlists against their RTL now decide (`make equ
   grade level on the release 2.0 bytes (`--seed 2` and `--seed 3`, all passed).
 - The mutant survivors of each draw are listed, with the reason each is not seen, in
   `doc/verification.rst`. Four tile survivors remain argued, without a proof.
-- CI took 1,381 s (23 minutes) on a clean checkout, beside the release run on a loaded machine on the landing's commit, against an aim of 20 minutes.
+- CI took 956 s (16 minutes) on a clean checkout of commit `4bee9d1` with an empty HOME and nothing else running, within its aim of 20 minutes; the 1,381 s of release 2.0 were measured beside its release run.
 - Release 2.1 is open: the 2.1 top stops at its threshold swap, whose budget the tile's new
   gated branches' clock timing overran, first on the broadcast and, with the broadcast branch
   delayed, on the read-out (`runs/10-power.rst`), so neither 2.1 configuration is signed off,
