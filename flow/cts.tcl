@@ -24,6 +24,30 @@ if {[info exists CLOCK_DELAY]} {
   delay_early_leaves {*}$CLOCK_DELAY $CLOCK_OFFSET_REGISTERS $CLOCK_DELAY_GATES
   estimate_parasitics -placement
 }
+# a gate whose branch comes out late is moved up the tree, where the level asks for it: gate
+# instance and number of buffers to pass, in pairs; its input then takes the net ahead of each
+if {[info exists CLOCK_GATE_HOIST]} {
+  source flow/clock_balance.tcl
+  foreach {gate levels} $CLOCK_GATE_HOIST {
+    set inst [[ord::get_db_block] findInst $gate]
+    if {$inst eq "NULL"} {
+      error "clock gate hoist: no instance $gate"
+    }
+    set clk [$inst findITerm CLK]
+    for {set i 0} {$i < $levels} {incr i} {
+      set driver [net_driver [$clk getNet]]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "clock gate hoist: no tree buffer ahead of $gate at level [expr {$i + 1}]"
+      }
+      set net [[$driver findITerm A] getNet]
+      $clk disconnect
+      $clk connect $net
+      puts "clock gate hoist: $gate from [$driver getName] to [$net getName]"
+    }
+  }
+  remove_unloaded_clock_buffers
+  estimate_parasitics -placement
+}
 # a gated branch that the tree builder clocks early gets buffers after its gate, where the level
 # asks for it: gate instance, buffer cell and count, in triples
 if {[info exists CLOCK_GATE_DELAY]} {
