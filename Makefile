@@ -243,12 +243,11 @@ flat-timing: $(FLAT_INPUTS) signoff/flat_timing.tcl
 vt-mix: $(FLAT_TILE)/final.def $(FLAT_TOP)/final.def signoff/vt_mix.py
 	python3 signoff/vt_mix.py $(FLAT_TILE)/final.def $(FLAT_TOP)/final.def --flavours $(FLAT_FLAVOURS) --units
 
-# every level to GDS, then sign-off of each, one at a time for memory, with the own checks of every
-# release beside them on a few threads of their own
+# Sign-off of one release: the command's whole run of each of its configurations, one at a time for
+# memory, with the release's own checks beside them on a few threads of their own.
 # The layout keeps THREADS, so that it repeats; the sign-off runs may take more jobs.
-# SIGNOFF_FLAGS=--release applies the release bars to every run. Release 1.1, the ECO on the top,
-# is signed off after release 1.0, whose tile run its levels check reads, and the grade's top after
-# the grade's tile for the same reason.
+# SIGNOFF_FLAGS=--release applies the release bars to every run. A top is signed off after its tile,
+# whose run its levels check reads.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 OWN_CHECK_THREADS ?= 2
@@ -259,9 +258,14 @@ RELEASE_2_0 = FLAT_TILE=$(BUILD)/kiosk_tile_1100 FLAT_TOP=$(BUILD)/kiosk_top_110
   FLAT_CONSTRAINTS=constraints/kiosk_top_1100 FLAT_FLAVOURS="RVT LVT SLVT" FLAT_CHECKS=$(BUILD)/2.0/checks \
   SCAN_OUT=$(BUILD)/2.0/scan SCAN_TILE_NETLIST=$(BUILD)/kiosk_tile_1100/final.v \
   SCAN_TOP_NETLIST=$(BUILD)/kiosk_top_1100/final.v HALT_OUT=$(BUILD)/2.0/halt HALT_RTL="$(ECO_TOP_RTL)"
+# release 2.1, the grade with its power recovered, over the 2.1 patch
+RELEASE_2_1 = FLAT_TILE=$(BUILD)/kiosk_tile_1100_lp FLAT_TOP=$(BUILD)/kiosk_top_1100_lp \
+  FLAT_CONSTRAINTS=constraints/kiosk_top_1100_lp FLAT_FLAVOURS="RVT LVT SLVT" FLAT_CHECKS=$(BUILD)/2.1/checks \
+  SCAN_OUT=$(BUILD)/2.1/scan SCAN_TILE_NETLIST=$(BUILD)/kiosk_tile_1100_lp/final.v \
+  SCAN_TOP_NETLIST=$(BUILD)/kiosk_top_1100_lp/final.v HALT_OUT=$(BUILD)/2.1/halt HALT_RTL="$(LP_TOP_RTL)"
 OWN_CHECKS := clock-insertion flat-timing vt-mix check-scan check-halt
-.PHONY: own-checks own-checks-1.0 own-checks-1.1 own-checks-2.0
-own-checks: own-checks-1.0 own-checks-1.1 own-checks-2.0
+.PHONY: own-checks own-checks-1.0 own-checks-1.1 own-checks-2.0 own-checks-2.1
+own-checks: own-checks-2.1
 own-checks-1.0: tile top
 	@status=0; for check in $(OWN_CHECKS); do \
 	  echo "release 1.0: $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -271,32 +275,63 @@ own-checks-1.1: tile top eco-layout eco-sources
 own-checks-2.0: $(BUILD)/kiosk_tile_1100/final.odb $(BUILD)/kiosk_top_1100/final.odb eco-sources
 	@status=0; for check in $(OWN_CHECKS); do \
 	  echo "release 2.0: $$check"; $(MAKE) --no-print-directory $$check $(RELEASE_2_0) || status=1; done; exit $$status
+# release 2.1 adds the lockstep comparison of its RTL with release 2.0's
+own-checks-2.1: $(BUILD)/kiosk_tile_1100_lp/final.odb $(BUILD)/kiosk_top_1100_lp/final.odb lp-sources
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "release 2.1: $$check"; $(MAKE) --no-print-directory $$check $(RELEASE_2_1) || status=1; done; \
+	echo "release 2.1: lockstep"; $(MAKE) --no-print-directory lockstep || status=1; exit $$status
 
-signoff: tile top eco-layout eco-synth grade
+# $(1): release, $(2): its configurations, in order
+define signoff_release
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory -j 3 --output-sync=target own-checks THREADS=$(OWN_CHECK_THREADS) \
-	  > $(BUILD)/signoff/own_checks.log 2>&1 & checks=$$!; \
-	for config in kiosk_tile kiosk_top kiosk_top_eco kiosk_tile_1100 kiosk_top_1100; do \
+	$(MAKE) --no-print-directory own-checks-$(1) THREADS=$(OWN_CHECK_THREADS) \
+	  > $(BUILD)/signoff/own_checks_$(1).log 2>&1 & checks=$$!; \
+	for config in $(2); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	wait $$checks || status=1; \
-	cat $(BUILD)/signoff/own_checks.log; \
+	cat $(BUILD)/signoff/own_checks_$(1).log; \
+	echo "release $(1): sign-off $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
+endef
 
-# the 1,100 MHz grade alone, with its own checks; its top's frozen check starts from the ECO's layout
-.PHONY: signoff-grade
-signoff-grade: grade eco-sources eco-layout
-	@mkdir -p $(BUILD)/signoff
-	@status=0; \
-	$(MAKE) --no-print-directory own-checks-2.0 THREADS=$(OWN_CHECK_THREADS) > $(BUILD)/signoff/own_checks_2.0.log 2>&1 & \
-	  checks=$$!; \
-	for config in kiosk_tile_1100 kiosk_top_1100; do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
-	wait $$checks || status=1; \
-	cat $(BUILD)/signoff/own_checks_2.0.log; \
-	exit $$status
+# The earlier releases' final DEF and GDS files against their recorded MD5 sums (signoff/bytes, in
+# md5sum's format with paths under the build folder); a missing file or an unparsed line fails too.
+.PHONY: release-bytes release-bytes-1.0 release-bytes-1.1 release-bytes-2.0 release-bytes-fault
+release-bytes: release-bytes-1.0 release-bytes-1.1 release-bytes-2.0
+release-bytes-1.0: tile top
+release-bytes-1.1: eco-layout
+release-bytes-2.0: grade
+release-bytes-%:
+	@echo "release $*: final DEF and GDS against signoff/bytes/$*.md5"
+	@cd $(BUILD) && md5sum --strict -c $(CURDIR)/signoff/bytes/$*.md5
+# the check fails on one changed byte in a copy of release 1.0's tile DEF
+release-bytes-fault: tile
+	rm -rf $(BUILD)/bytes_fault && mkdir -p $(BUILD)/bytes_fault/kiosk_tile
+	cp $(BUILD)/kiosk_tile/final.def $(BUILD)/bytes_fault/kiosk_tile/final.def
+	printf 'x' | dd of=$(BUILD)/bytes_fault/kiosk_tile/final.def bs=1 seek=4096 conv=notrunc status=none
+	grep ' kiosk_tile/final.def$$' signoff/bytes/1.0.md5 > $(BUILD)/bytes_fault/check.md5
+	@if cd $(BUILD)/bytes_fault && md5sum --strict -c check.md5; then \
+	  echo "release-bytes-fault: the changed byte was not seen"; exit 1; fi
+	@echo "release-bytes-fault: the changed byte fails the check, as it must"
+
+# make signoff: releases 1.0, 1.1 and 2.0 rebuilt and compared with their recorded bytes, then
+# release 2.1 signed off whole. signoff-1.0, -1.1, -2.0 sign off an earlier release again.
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-grade
+signoff: release-bytes
+	$(MAKE) --no-print-directory signoff-2.1
+signoff-2.1: lp lp-sources
+	$(call signoff_release,2.1,kiosk_tile_1100_lp kiosk_top_1100_lp)
+signoff-1.0: release-bytes-1.0
+	$(call signoff_release,1.0,kiosk_tile kiosk_top)
+# its levels check reads release 1.0's tile run
+signoff-1.1: release-bytes-1.1 eco-synth
+	$(call signoff_release,1.1,kiosk_top_eco)
+# its top's frozen check starts from the ECO's layout
+signoff-2.0: release-bytes-2.0 eco-sources release-bytes-1.1
+	$(call signoff_release,2.0,kiosk_tile_1100 kiosk_top_1100)
+signoff-grade: signoff-2.0
 
 include check.mk
 include tests/scan.mk

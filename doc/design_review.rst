@@ -236,7 +236,7 @@ The last three rows come from reading release 1.1.
      - Every own check takes the tile build, the top's constraints and the flavours loaded
        (``FLAT_TILE``, ``FLAT_CONSTRAINTS``, ``FLAT_FLAVOURS``), prints what it read, and the SLVT
        count fails on a flavour that the checks do not load.
-     - ``make own-checks-2.0`` in ``make signoff``, ``runs/09-grade.rst``
+     - ``make own-checks-2.0`` in ``make signoff-2.0``, ``runs/09-grade.rst``
    * - G4
      - AXI-domain and AXI port paths lose 182 ps at 550 MHz, not 91 ps.
      - medium

@@ -242,11 +242,14 @@ configurations, the lockstep comparison of release 2.0's and 2.1's code (`make l
 and the early sign-off of both levels. `make tile top` builds both levels, and
 a stage is rebuilt only when the content of its inputs changes. `make all` builds both levels
 to GDS, `make eco-layout` builds release 1.1's ECO on the release 1.0 top, `make grade` builds
-both levels of the 1,100 MHz grade (`grade.mk`), and `make signoff` rebuilds all of them and runs
-the sign-off command on the five configurations (the 1.0 tile and top, the ECO, and the grade's
-tile and top), with the project's own checks across the hierarchy for every release (clock
-insertion, flat timing, SLVT share, scan shift and halt latency). `make signoff-grade` builds and
-signs off the grade alone, and `make equivalence-top`, `equivalence-eco` and `equivalence-grade`
+both levels of the 1,100 MHz grade (`grade.mk`). `make signoff` rebuilds releases 1.0, 1.1 and 2.0
+and compares each one's final DEF and GDS with the MD5 sums recorded in `signoff/bytes`
+(`make release-bytes`; `make release-bytes-fault` shows it failing on one changed byte), then
+builds release 2.1 and runs the sign-off command on its tile and top with the project's own checks
+across the hierarchy (clock insertion, flat timing, SLVT share, scan shift, halt latency and the
+lockstep comparison). `make signoff-1.0`, `signoff-1.1` and `signoff-2.0` sign off an earlier
+release again, with its own checks (`signoff-1.1` reads the tile run that `signoff-1.0` writes;
+`signoff-grade` is `signoff-2.0`). `make equivalence-top`, `equivalence-eco` and `equivalence-grade`
 check the final netlists against their RTL. `THREADS` (8 by default, as every recorded layout was built) pins the layout's
 threads, so a plain `make all` repeats the recorded bytes; `SIGNOFF_JOBS` gives the sign-off runs
 more jobs, and `SIGNOFF_FLAGS=--release` applies the release bars. `make views` writes the
