@@ -68,7 +68,8 @@ define four_state
 endef
 
 # one bench run of a file list on the simulator, at the grade's period, into a log; exits non-zero on a failed run
-bench_run = $(SIMULATE) sim -f $(1) --top kiosk_tb --seed 1 --threads 1 $(2) +period_ns=0.909 > $(3) 2>&1
+# arguments: source list, plusargs, log, and optionally more top modules beside the bench
+bench_run = $(SIMULATE) sim -f $(1) --top kiosk_tb $(addprefix --top ,$(4)) --seed 1 --threads 1 $(2) +period_ns=0.909 > $(3) 2>&1
 
 # equivalence at the outputs alone, registers unmatched, from three cycles of reset with scan held off
 # arguments: golden netlist, candidate netlist, top, work folder (real, not under a link), libraries
