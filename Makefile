@@ -342,3 +342,4 @@ include eco/layout.mk
 include grade.mk
 include lp.mk
 include tests/lockstep/lockstep.mk
+include tests/power/power.mk
