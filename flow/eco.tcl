@@ -136,7 +136,7 @@ set_propagated_clock [all_clocks]
 set hold_before [worst_slack -min]
 if {$hold_before < $ECO_HOLD_MARGIN} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  repair_timing -hold -hold_margin [expr {[info exists ECO_HOLD_REPAIR_MARGIN] ? $ECO_HOLD_REPAIR_MARGIN : $ECO_HOLD_MARGIN}]
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER

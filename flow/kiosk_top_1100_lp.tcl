@@ -22,4 +22,7 @@ set PORT_SPREAD {core_clk slow 24}
 # as in the grade
 
 # routing
-# as in the grade
+# The routed stage's hold repair aims 2 ps above the 13 ps margin that the later steps hold it to:
+# aimed at the margin itself it reached 13.0 ps by its estimate and 12.6 ps once routed and
+# extracted, on the shift paths into the LLR store's scan inputs.
+set ECO_HOLD_REPAIR_MARGIN 15

@@ -81,6 +81,8 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 69  top      2.1, over run 68               clock tree    -6.0    -8.8   10.2  ..        ..    3577    24840
 70  tile     2.1, broadcast gate delayed    final         \+14.1  0      10.1  ..        0     5521    33918
 71  top      2.1, over run 70               clock tree    -4.8    -18.5  9.9   ..        ..    3393    24040
+72  tile     2.1, read-out gate ICGx2       final         \+14.7  0      10.1  ..        0     5536    34059
+73  tile     2.1, read-out gate moved up    final         \+10.6  0      10.2  ..        0     5523    33880
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
