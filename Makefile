@@ -300,12 +300,15 @@ endef
 # md5sum's format with paths under the build folder); a missing file or an unparsed line fails too.
 .PHONY: release-bytes release-bytes-1.0 release-bytes-1.1 release-bytes-2.0 release-bytes-fault
 release-bytes: release-bytes-1.0 release-bytes-1.1 release-bytes-2.0
-release-bytes-1.0: tile top
-release-bytes-1.1: eco-layout
-release-bytes-2.0: grade
-release-bytes-%:
-	@echo "release $*: final DEF and GDS against signoff/bytes/$*.md5"
-	@cd $(BUILD) && md5sum --strict -c $(CURDIR)/signoff/bytes/$*.md5
+# arguments: release, the targets that build it
+define release_bytes
+release-bytes-$(1): $(2)
+	@echo "release $(1): final DEF and GDS against signoff/bytes/$(1).md5"
+	@cd $(BUILD) && md5sum --strict -c $(CURDIR)/signoff/bytes/$(1).md5
+endef
+$(eval $(call release_bytes,1.0,tile top))
+$(eval $(call release_bytes,1.1,eco-layout))
+$(eval $(call release_bytes,2.0,grade))
 # the check fails on one changed byte in a copy of release 1.0's tile DEF
 release-bytes-fault: tile
 	rm -rf $(BUILD)/bytes_fault && mkdir -p $(BUILD)/bytes_fault/kiosk_tile

@@ -98,3 +98,12 @@ power-table-2.1:
 .PHONY: equivalence-lp-outputs
 equivalence-lp-outputs: $(BUILD)/kiosk_tile_1100/synth.v $(BUILD)/kiosk_tile_1100_lp/synth.v
 	$(call output_equivalence,$(BUILD)/kiosk_tile_1100/synth.v,$(BUILD)/kiosk_tile_1100_lp/synth.v,kiosk_tile,$(realpath $(BUILD))/eq_lp,$(call corner_libs,SS))
+
+# the 2.1 floorplan picture, drawn as release 2.0's
+$(BUILD)/layout_2.1.png: $(BUILD)/kiosk_top_1100_lp/final.def $(BUILD)/kiosk_tile_1100_lp/final.def \
+    $(BUILD)/kiosk_tile_1100_lp/kiosk_tile.lef doc/layout_picture.py
+	$(PYTHON_EXE) doc/layout_picture.py --top-def $(BUILD)/kiosk_top_1100_lp/final.def \
+	  --tile-def $(BUILD)/kiosk_tile_1100_lp/final.def \
+	  $(addprefix --lef ,$(GRADE_LEFS) $(BUILD)/kiosk_tile_1100_lp/kiosk_tile.lef) --width 560 --out $@
+.PHONY: layout-picture-2.1
+layout-picture-2.1: $(BUILD)/layout_2.1.png
