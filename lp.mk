@@ -107,3 +107,12 @@ $(BUILD)/layout_2.1.png: $(BUILD)/kiosk_top_1100_lp/final.def $(BUILD)/kiosk_til
 	  $(addprefix --lef ,$(GRADE_LEFS) $(BUILD)/kiosk_tile_1100_lp/kiosk_tile.lef) --width 560 --out $@
 .PHONY: layout-picture-2.1
 layout-picture-2.1: $(BUILD)/layout_2.1.png
+
+# clock arrival by register group in the routed tiles of releases 2.0 and 2.1
+.PHONY: clock-groups
+clock-groups: $(BUILD)/kiosk_tile_1100/final.odb $(BUILD)/kiosk_tile_1100_lp/final.odb flow/clock_groups.tcl
+	@for level in kiosk_tile_1100 kiosk_tile_1100_lp; do echo "$$level:"; \
+	  RESULTS=$(BUILD)/$$level LIB_FILES="$(call grade_libs,SS)" \
+	    $(LAYOUT) flow/clock_groups.tcl > $(BUILD)/$$level/clock_groups.log 2>&1 \
+	    || { tail -5 $(BUILD)/$$level/clock_groups.log; exit 1; }; \
+	  grep '^clock group' $(BUILD)/$$level/clock_groups.log; done
