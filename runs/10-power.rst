@@ -270,6 +270,49 @@ its budget (16.9% against 12%). The read-out register sits behind the new read-o
 ``rd_data[51]`` a clock-to-output 8 ps later than release 2.0's (303.7 against 295.5 ps at the
 table's first load), where a delay after the gate cannot help. The tile's power was not measured again after this step.
 
-Open: the read-out branch's clock in the tile, to be brought to the mean and judged on the routed
-arrival, then the top, both sign-offs, the sixteen tiles' own-activity mean (H2), and the figures
-of the before-and-after table.
+The read-out branch and the top (runs 72 to 75)
+-----------------------------------------------
+
+``make clock-groups`` (``flow/clock_groups.tcl``) gives the clock arrival at SS of the tile's pin
+register groups, as the middle of early and late arrival, from the routed tile with its view
+constraints and parasitics. Release 2.0's tile clocks the broadcast register at 189.7 ps, the
+read-out register at 187.3 ps and all registers at 191.0 ps on average; run 70 clocked the
+read-out register at 191.8 ps, 4.5 ps after release 2.0's, and its clock-to-output in the SS view
+is the rest of the 8 ps.
+
+- A stronger gate cell (run 72). ICGx1 into the branch's first buffer took 29 ps; swapped to ICGx2
+  on the routed tile it brought the branch to 183.9 ps by the same report. Set ahead of the tree
+  (``replace_cell`` before the builder), it did not: the builder balances the gated branch to the
+  mean, and took the faster gate's input from a later point of the tree, so the routed read-out
+  register came to 202.2 ps (+14.7 ps setup). The setting was dropped.
+- Moving the gate up the tree (run 73). A new tree setting, ``CLOCK_GATE_HOIST`` (``flow/cts.tcl``),
+  moves a named gate's clock input to the net ahead of its tree buffer after the tree is built; the
+  2.1 tile moves the read-out gate up one buffer and, by ``CLOCK_GATE_DELAY``, puts one BUFx4f
+  after it. The routed read-out register is clocked at 174.2 ps, 13 ps before release 2.0's, and
+  its clock-to-output in the SS view is 288.9 ps at the first load, 6.6 ps less than release 2.0's
+  295.5 ps. The tile routes with +10.6 ps of setup and +10.2 ps of hold in the flow, 33,880 cells,
+  5,523 um2. Its broadcast register is clocked at 220.6 ps against a mean of 189.9 ps: later than
+  the mean, which gives the top's broadcast paths the setup that run 69 lacked, and the tile keeps
+  the broadcast's hold within its own input budget.
+
+The top over run 73 (run 74): the tree step ended with +10.2 ps of setup (the grade's top +3.2 ps)
+and the port registers' spread estimate at 13.9 ps, within the 24 ps that H5 set (the grade's
+read 17.9 ps). The threshold swap step swapped to 8.2% SLVT and ended +22.9 ps. The routed stage's
+hold repair, aimed at the 13 ps margin that the routed swap step holds, reached 13.0 ps by its
+estimate and 12.6 ps once routed, on shift paths into the LLR store's scan inputs, and the swap step
+stopped on it. ``ECO_HOLD_REPAIR_MARGIN`` (``flow/eco.tcl``, set to 15 ps by the 2.1 top alone)
+aims that repair above the margin: the top then routed with +21.6 ps of setup and +14.9 ps of hold
+in the flow, 28,001 cells (the grade's 28,722), 4,454 um2, 2.5% SLVT (run 75).
+
+``flow/cts.tcl`` and ``flow/eco.tcl`` changed for these settings, which are inert where unset;
+``make release-bytes`` rebuilt releases 1.0, 1.1 and 2.0 through the changed stages and found every
+final DEF and GDS equal to its recorded MD5 sum.
+
+The sign-off command's timing, frozen and clocks checks on the 2.1 top (``--only
+timing,frozen,clocks``, before the tile's whole run): setup +18.8 ps at SS (the grade's +18.4 ps),
+hold +8.4 ps at FF (+11.6 ps), port skew 29.2 ps at SS against the limit of 45.4 ps (the grade's
+33.4 ps), frozen ports, pins, pin order and outline unchanged from the grade's DEF.
+
+Finding 4 of the release 2.0 reading, the port leaves not balanced early: with the tree step's
+estimate held to 24 ps, the 2.1 top's tree read 13.9 ps and the routed top 29.2 ps, against 17.9
+and 33.4 ps in release 2.0.

@@ -83,6 +83,8 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 71  top      2.1, over run 70               clock tree    -4.8    -18.5  9.9   ..        ..    3393    24040
 72  tile     2.1, read-out gate ICGx2       final         \+14.7  0      10.1  ..        0     5536    34059
 73  tile     2.1, read-out gate moved up    final         \+10.6  0      10.2  ..        0     5523    33880
+74  top      2.1, over run 73               routed ECO    \+20.7  0      12.6  ..        0     4423    27603
+75  top      2.1, hold repair to 15 ps      final         \+21.6  0      14.9  ..        0     4454    28001
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
