@@ -257,7 +257,7 @@ def trace(module, driver, port, block_chains, blocks):
             net = source.pins["SI"][0]
         elif re.match(r"(BUF|HB)", cell):
             net = source.pins["A"][0]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             chain.inverting ^= 1
             net = source.pins["A"][0]
         elif cell in block_chains and pin.startswith("scan_out["):
@@ -284,7 +284,7 @@ def clock_root(module, driver, net):
         source, pin = driver[net]
         if source == "assign":
             net = pin
-        elif re.match(r"(BUF|HB|INV)", source.cell):
+        elif re.match(r"(BUF|HB|INV|CKINV)", source.cell):
             net = source.pins["A"][0]
         elif source.cell.startswith("ICG"):
             net = source.pins["CLK"][0]
