@@ -25,6 +25,19 @@ kiosk_tile_1100,setup_slack_ns,0.040554
 kiosk_tile_1100,synth_cells,26605
 kiosk_tile_1100,timed_endpoints,28654
 kiosk_tile_1100,wire_length_um,194282
+kiosk_tile_1100_lp,bench_max_latency_cycles,303
+kiosk_tile_1100_lp,cell_area_um2,5524.42
+kiosk_tile_1100_lp,core_area_um2,8269.31
+kiosk_tile_1100_lp,die_area_um2,8666.82
+kiosk_tile_1100_lp,excepted_endpoints,0
+kiosk_tile_1100_lp,exceptions,2
+kiosk_tile_1100_lp,hold_slack_ns,0.009785
+kiosk_tile_1100_lp,period_ns,0.909
+kiosk_tile_1100_lp,power_mw,2.65322
+kiosk_tile_1100_lp,setup_slack_ns,0.013165
+kiosk_tile_1100_lp,synth_cells,27452
+kiosk_tile_1100_lp,timed_endpoints,28662
+kiosk_tile_1100_lp,wire_length_um,208406
 kiosk_top,bench_max_latency_cycles,303
 kiosk_top,cell_area_um2,4830.31
 kiosk_top,core_area_um2,182564
