@@ -275,8 +275,8 @@ Release 2.1: power recovery of the grade
 ----------------------------------------
 
 The plan of release 2.1, the 1,100 MHz grade brought back to release 1.1's 49.97 mW, was read
-against release 2.0 before any change. The findings below were fixed in the plan. Rows whose test
-has not run yet say so.
+against release 2.0 before any change. The findings below were fixed in the plan, and each row
+names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -302,15 +302,20 @@ has not run yet say so.
      - medium
      - The record gives the sixteen tiles' mean from each tile's own activity beside the command's
        figure.
-     - not run yet: the sixteen tiles' own activity runs are open (``runs/10-power.rst``)
+     - ``make tile-mean-2.0`` and ``tile-mean-2.1`` (``tests/power``): each tile's cycles in
+       min-sum counted beside the locked workload, priced by two power windows of the command;
+       the mean tile is 2.970 mW against tile 0's 3.193 mW in 2.0 and 2.432 against 2.653 mW in
+       2.1, an estimate from phases, not a run of each tile's own activity
+       (``runs/10-power.rst``)
    * - H3
      - An RTL parameter set in synthesis alone leaves the bench and rtl checks on the default
        logic, and a top edit near the 1.1 patch's hunks stops 1.1 and 2.0 from building.
      - high
      - The RTL change is ``eco/kiosk_2.1.patch``, applied after the 1.1 patch to a copy of its own
        (``build/eco21/src``) that the 2.1 design files name; it changes the tile alone.
-     - the 2.1 configurations' bench and rtl checks on the patched copy, and the 1.0, 1.1 and 2.0
-       byte checks: not run yet
+     - the 2.1 tile's and top's bench and rtl checks on the patched copy (both passed), and
+       ``make release-bytes``: releases 1.0, 1.1 and 2.0 rebuilt after this release's flow
+       changes, every final DEF and GDS equal to its recorded MD5 sum
    * - H4
      - A gate that reopens a cycle late in a tile that is not chosen changes its weight with no
        output moving in most runs, and register-matched equivalence fails on any held register.
@@ -325,4 +330,6 @@ has not run yet say so.
      - medium
      - The 2.1 top's tree step holds the estimate to 24 ps (``flow/kiosk_top_1100_lp.tcl``), and
        each tree attempt is judged on its routed port skew, insertion and skew.
-     - the 2.1 top's tree and sign-off: not run yet
+     - the 2.1 top's tree step read 13.9 ps and the routed top 29.2 ps of port skew at SS
+       (release 2.0: 17.9 and 33.4 ps), insertion and skew by ``make clock-insertion``
+       (``runs/10-power.rst``)

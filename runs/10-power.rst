@@ -316,3 +316,64 @@ hold +8.4 ps at FF (+11.6 ps), port skew 29.2 ps at SS against the limit of 45.4
 Finding 4 of the release 2.0 reading, the port leaves not balanced early: with the tree step's
 estimate held to 24 ps, the 2.1 top's tree read 13.9 ps and the routed top 29.2 ps, against 17.9
 and 33.4 ps in release 2.0.
+
+The 2.1 tile's power (run 76)
+-----------------------------
+
+The 2.1 tile of run 73, signed off whole by the command with ``--record`` (run 76: SIGNOFF PASS,
+29 passed, the record check not applicable to a recording run): 2.653 mW at TT on the workload
+(13.13 nJ), against 3.193 mW (15.80 nJ) in release 2.0 and 2.640 mW in run 68 before the gated
+branches were moved. Its table (``make power-table-2.1``) differs from run 68's by at most 0.005 mW
+a row: the two delay buffers and the moved read-out gate cost next to nothing.
+
+    ===================================  ===========  ============  ==========  ========  =====
+    Group                                Internal mW  Switching mW  Leakage mW  Total mW  Share
+    ===================================  ===========  ============  ==========  ========  =====
+    clock: tree buffers above the gates  0.214        0.232         0.000       0.446     16.8%
+    clock: tree buffers below the gates  0.088        0.158         0.003       0.248     9.3%
+    clock: gates                         0.049        0.005         0.000       0.054     2.0%
+    clock: pins of ungated registers     0.087        0.000         0.000       0.087     3.3%
+    clock: pins of gated registers       0.351        0.000         0.000       0.351     13.2%
+    registers: data, ungated             0.019        0.000         0.001       0.019     0.7%
+    registers: data, gated               0.309        0.071         0.012       0.392     14.8%
+    combinational: logic                 0.330        0.442         0.019       0.791     29.8%
+    combinational: repair buffers        0.051        0.206         0.008       0.265     10.0%
+    combinational: spare cells           0.000        0.000         0.000       0.000     0.0%
+    ===================================  ===========  ============  ==========  ========  =====
+
+The tile by phase, from the command's power check with the same windows as release 2.0's
+(``signoff/measure/kiosk_tile_1100_lp_*.toml``):
+
+==============  =======  ===========  ===========
+Window          ns       2.0 mW       2.1 mW
+==============  =======  ===========  ===========
+min-sum         179.3    7.626        7.048
+not chosen      203.8    1.475        0.953
+==============  =======  ===========  ===========
+
+A tile that is not chosen now draws 0.95 mW, a third less than in release 2.0: the broadcast and
+read-out registers idle there.
+
+The sixteen tiles' mean (review finding H2)
+-------------------------------------------
+
+``make tile-phases`` runs the locked workload on the 2.1 code with a counter beside the bench
+(``tests/power/tile_phases.sv``) that counts each tile's core cycles loading, bit flipping and in
+min-sum. Every tile loads for 100 cycles and flips bits for 800 of the 5,437; min-sum takes 1,182
+cycles in tile 0 (6 codewords), 1,773 in tile 4 (9), 394 in tile 10 (2), and 985 on average (5).
+``tests/power/tile_mean.py`` moves the command's figure for tile 0 by each tile's difference in
+min-sum cycles, priced at the difference of the two windows above:
+
+============  ===========  ===========  =============
+Release       Tile 0 mW    Mean mW      Over 16 tiles
+============  ===========  ===========  =============
+2.0           3.193        2.970        -3.57 mW
+2.1           2.653        2.432        -3.53 mW
+============  ===========  ===========  =============
+
+This is an estimate from phases, not a power run of each tile's own activity, which was not made
+(sixteen runs of the command's power check, about half an hour each). On release 2.0 it is
+consistent with the whole-workload figure: priced at its three windows, tile 0's cycles give
+3.16 mW against the command's 3.193 mW. The script stops on a bench log with any tile's line
+missing (seen on a truncated log). The command counts every tile at tile 0's power, so its top
+figure is about 3.5 mW above the mean's.
