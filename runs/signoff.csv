@@ -66,6 +66,20 @@ kiosk_top_1100,setup_slack_ns,0.018383
 kiosk_top_1100,synth_cells,10339
 kiosk_top_1100,timed_endpoints,26224
 kiosk_top_1100,wire_length_um,884790
+kiosk_top_1100_lp,bench_max_latency_cycles,303
+kiosk_top_1100_lp,cell_area_um2,4458.99
+kiosk_top_1100_lp,core_area_um2,182564
+kiosk_top_1100_lp,die_area_um2,186280
+kiosk_top_1100_lp,excepted_endpoints,8
+kiosk_top_1100_lp,exceptions,6
+kiosk_top_1100_lp,hold_slack_ns,0.008431
+kiosk_top_1100_lp,max_delays_ns,0.5
+kiosk_top_1100_lp,period_ns,0.909
+kiosk_top_1100_lp,power_mw,46.7576
+kiosk_top_1100_lp,setup_slack_ns,0.018791
+kiosk_top_1100_lp,synth_cells,10339
+kiosk_top_1100_lp,timed_endpoints,26224
+kiosk_top_1100_lp,wire_length_um,884863
 kiosk_top_eco,bench_max_latency_cycles,303
 kiosk_top_eco,cell_area_um2,4830.31
 kiosk_top_eco,core_area_um2,182564
