@@ -249,6 +249,38 @@ core_clk   117,090  478.9 to 550.6 ps          595 ps   71.7 ps
 axi_clk    182      541.4 to 543.9 ps          714 ps   2.5 ps
 ========== ======== ========================== ======== ======
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its power at TT on the workload brought within release 1.1's
+49.97 mW, a drop-in for release 2.0. The ports, pin positions and pin order, outline, layers, power
+grid and scan chains of both levels are those of release 2.0, and so are the function, the clocks
+(0.909 ns and 1.818 ns), the port budgets and the limits on insertion delay and skew. What changes
+for chip integration:
+
+- Power and current. 46.76 mW at TT on the workload, against 55.30 mW in release 2.0: 66.8 mA
+  from the 0.7 V supply on average over the workload. The sign-off command counts each tile at
+  tile 0's run (2.653 mW); from each tile's own phases the tiles' mean is 2.432 mW. A tile that is
+  not chosen for min-sum draws 0.95 mW (1.47 mW in release 2.0), so the block's current varies
+  more with the codeword than before: about 7.0 mW for a tile in min-sum against 0.95 mW idle.
+- Clock tree at the pins. The ``clk`` pin, the insertion limits and skew limit are unchanged. Inside
+  each tile, the broadcast, read-out and metric registers now take their clock through gates of
+  their own; the tile's timing views carry the new arrivals, and the top is closed against them.
+- Cells. Both levels are placed and routed again on the released floorplans; SLVT cells are 5.8% of
+  the tile's cells and 2.5% of the top's.
+- Views. The release 2.1 views of both levels lie in ``build/views/2.1/``, with the release column
+  of their manifest reading 2.1. Every view is new, the tile's included; the views of releases 1.0,
+  1.1 and 2.0 keep their bytes.
+
+From the ``clk`` pin, at SS with extracted parasitics of both levels:
+
+========== ======== ========================== ======== ======
+Clock      Flops    Insertion delay            Limit    Skew
+========== ======== ========================== ======== ======
+core_clk   117,090  447.1 to 530.3 ps          595 ps   83.2 ps
+axi_clk    182      512.0 to 513.7 ps          714 ps   1.7 ps
+========== ======== ========================== ======== ======
+
 Figures
 -------
 
@@ -265,3 +297,6 @@ release 1.0 top and the ECO (runs 49, 50 and 51), with the own checks of both re
 The release 2.0 figures come from ``make signoff-grade SIGNOFF_FLAGS=--release`` at commit
 ``0e75167`` (release 2.0) from a clean checkout, which signed off the grade's tile and top (runs 64
 and 65), and from ``make own-checks-2.0`` on the same layout bytes.
+
+The release 2.1 figures come from the sign-off command's runs of both 2.1 levels with its release
+bars at commit ``fe024b3`` (runs 78 and 79 of the run table), and from ``make own-checks-2.1`` on the same layout bytes.

@@ -170,6 +170,37 @@ same 30 mutants as the tile's, catches 30, 96 and 106 through these records: 28 
 modules and 18 of 20 control mutants, with 10, 19, 91 and 97 surviving, each for the reason above
 (runs 61 and 64 of the run table).
 
+The 2.1 tile configuration runs the same bench on the 2.1 patched copy (run 78 of the run table).
+Its default draw catches 28 of 30 over all modules and 19 of 20 control mutants: 10 and 19 survive
+over all modules and 97 among the control mutants, the same changes as in release 2.0 and each for
+the reason above. 91 (the metric's ``pending`` stuck at 1), which survived in release 2.0, is
+caught in run ``random_start``: in 2.1 ``pending`` also opens the metric's gate. The command set
+mutant 0 (``start_load`` stuck at 0 in the tile control's next write select) aside in both
+releases' draws and did not count it; its report gives no reason, and it was not examined further.
+
+The 2.1 top configuration's default draw on the patched copy (run 79) catches 27 of 30 over all
+modules and 17 of 20 control mutants (the bars are 85% and 70%). Its survivors:
+
+======  =======  ======================================================  ==================================
+Mutant  Draw     Change                                                  Reason
+======  =======  ======================================================  ==================================
+4       all      tile 6 ``bc_data_q[152]`` stuck at 1                    not examined
+12      all      tile 12 ``channel_magnitude[5]`` stuck at 0 in the      not examined
+                 metric's slot sum
+25      all      tile 15 flip-count enable widened (``beat_write``       as release 1.0's top survivor of
+                 stuck at 1)                                             the same change (argued)
+96      control  store ``beat_q[1]`` stuck at 0 in the dropping branch   as release 1.0's (argued)
+106     control  tile flip count, bit 0 of the increment stuck at 1      as release 1.0's tile 14 survivor (argued)
+109     control  tile 10 metric gate opened by ``pending`` alone         not examined
+                 (``rst || start`` stuck at 0)
+======  =======  ======================================================  ==================================
+
+Mutants 4, 12 and 109 are new to this draw, which the patched copy's sources changed. They have no
+better test yet and no argument that they change no output; they are open. Mutant 109 leaves tile
+10's metric uncleared at a start, so the tile's weight grows across codewords; tile 10 is chosen for
+min-sum in 2 of the workload's 20 codewords, and whether any vector makes its stale weight change
+the choice was not searched.
+
 The flip-count survivors 30, 96 and 106 are answered by the three records of
 ``eco/cases/survivors.hex``, which ``eco/gen_survivors.py`` writes in the format of the vector
 files. The bench of release 1.1 sends them at the end of run ``axi``, and the bench and vector

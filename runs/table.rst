@@ -85,6 +85,10 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 73  tile     2.1, read-out gate moved up    final         \+10.6  0      10.2  ..        0     5523    33880
 74  top      2.1, over run 73               routed ECO    \+20.7  0      12.6  ..        0     4423    27603
 75  top      2.1, hold repair to 15 ps      final         \+21.6  0      14.9  ..        0     4454    28001
+76  tile     2.1, sign-off --record         sign-off      \+13.2  0      9.8   ..        0     5524    33917
+77  top      2.1, sign-off --record         sign-off      \+18.8  0      8.4   ..        0     4459    28123
+78  tile     2.1, release                   sign-off      \+13.2  0      9.8   ..        0     5524    33917
+79  top      2.1, release                   sign-off      \+18.8  0      8.4   ..        0     4459    28123
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
