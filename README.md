@@ -70,10 +70,11 @@ chains, at 0.909 ns and 1.818 ns (`runs/10-power.rst`). For chip integration:
 The RTL change is `eco/kiosk_2.1.patch`, applied after the 1.1 patch to a copy of its own
 (`lp.mk`); `make lockstep` shows it cycle-exact with release 2.0 at every tile's output registers
 and the top's outputs on every locked bench run. The levels are built by `lp.mk` into
-`build/kiosk_tile_1100_lp` and `build/kiosk_top_1100_lp`. At that commit, from a clean checkout,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt releases 1.0, 1.1 and 2.0 to their recorded bytes,
-built release 2.1 and ran the sign-off command with its release bars on its tile and top, with the
-project's own checks beside them:
+`build/kiosk_tile_1100_lp` and `build/kiosk_top_1100_lp`. At that commit, in the working build
+whose layouts the recording runs 76 and 77 had signed off, `make signoff-2.1
+SIGNOFF_FLAGS=--release` ran the sign-off command with its release bars on the 2.1 tile and top,
+with the project's own checks beside them (not from a clean checkout: that run of `make signoff`
+is open, below):
 
     SIGNOFF PASS kiosk_tile_1100_lp: 30 passed; not applicable: macros, antenna, rebuilt, levels
     SIGNOFF PASS kiosk_top_1100_lp: 32 passed; not applicable: antenna, rebuilt
