@@ -377,3 +377,98 @@ consistent with the whole-workload figure: priced at its three windows, tile 0's
 3.16 mW against the command's 3.193 mW. The script stops on a bench log with any tile's line
 missing (seen on a truncated log). The command counts every tile at tile 0's power, so its top
 figure is about 3.5 mW above the mean's.
+
+The 2.1 top and sign-off (runs 77 to 79)
+----------------------------------------
+
+The 2.1 top of run 75 over that tile, signed off whole with ``--record`` (run 77): SIGNOFF PASS, 31
+passed, 46.76 mW at TT on the workload against the goal of 49.97 mW, of which the sixteen tiles
+42.45 mW (16 x 2.653) and the top's own cells 4.31 mW (4.255 mW in release 2.0). Over the
+workload's 4,950 ns that is 231.4 nJ against the 247.1 nJ that the goal allows and 273.4 nJ in
+release 2.0 (-15.4%). The first attempt meets the goal, so no second or third attempt was made;
+the sizing and threshold recovery step was not needed and was not run.
+
+The top's own power by group (``make power-table-2.1``): the tree above its gates 1.450 mW and the
+clock pins of its ungated registers 1.750 mW (1.415 and 1.692 mW in release 2.0) are still three
+quarters of it; the plan left the top's RTL as it was, and these rows remain the top's largest lever.
+
+The release runs, at commit ``fe024b3`` in the working build whose layouts are those above
+(``make signoff-2.1 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``, with ``make own-checks-2.1`` beside
+it): run 78 (tile) and run 79 (top)::
+
+    SIGNOFF PASS kiosk_tile_1100_lp: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS kiosk_top_1100_lp: 32 passed; not applicable: antenna, rebuilt
+
+with the top's goals ``power_mw`` 46.758 (at most 49.97), ``period_ns`` 0.909 and the latency 303
+cycles, the frozen ports, pins, pin order and outline unchanged from release 2.0's DEFs at both
+levels, and every figure within 2% of the recorded runs 76 and 77. It exited 0 after 6,426 s; the
+layouts were not rebuilt. The mutant draws ran on the patched copy: tile 28 of 30 and 19 of 20,
+top 27 of 30 and 17 of 20, with the survivors in ``doc/verification.rst`` (three of the top's are
+new and open).
+
+Own checks of release 2.1 in that run (``make own-checks-2.1``, each printing the builds it read):
+
+- clock insertion from the ``clk`` pin at SS, both levels extracted: core clock 447.1 to 530.3 ps
+  over 117,090 flops (limit 595 ps), skew 83.2 ps (limit 100 ps; 71.7 ps in release 2.0); AXI
+  clock 512.0 to 513.7 ps over 182 flops (714 ps), skew 1.7 ps.
+- flat timing, both netlists with their parasitics: func at SS setup +10.4 ps, hold +25.7 ps; func
+  at FF setup +223.0 ps, hold +10.2 ps; shift at SS setup +374.0 ps; shift at FF hold +10.2 ps
+  (release 2.0: +25.6 ps setup, +10.1 ps hold).
+- SLVT share: tile 1,972 of 33,917 cells (5.8%), top 714 of 28,123 (2.5%), limit 25%.
+- scan shift through every chain on the final netlists: 10 of 10. A first run stopped in the chain
+  tracer on a CKINVDCx20 cell on the tile's chain 5, which the tracer did not yet read as an
+  inverter (``tests/scan/scan_chains.py``, fixed this session).
+- halt latency: at most 3 cycles over 496 halt events in 267 codewords, every tile.
+- lockstep: 12 locked bench runs, 0 differences over 57,545 cycles.
+
+Two extra DRC draws of each 2.1 level, each with its own ``--out``
+(``signoff run signoff/kiosk_LEVEL_1100_lp.toml --only drc --seed N``): all four passed, on the same bytes as
+the release runs: the tile with ``--seed 2`` (1,422 s) and ``--seed 3`` (1,215 s), the top with
+``--seed 2`` (6,557 s) and ``--seed 3`` (5,075 s), both beside other runs.
+
+``make views`` wrote the 2.1 views of both levels into ``build/views/2.1`` and read them back (the
+pins of each Liberty view against its abstract at SS, TT and FF, each SDC on its netlist, one top
+cell in each GDS); the manifests of releases 1.0, 1.1 and 2.0 were byte-for-byte the same before
+and after.
+
+Before and after
+----------------
+
+Release 2.0 is runs 64 and 65 with ``make own-checks-2.0``; release 2.1 is runs 78 and 79 with the
+own checks above. SS is 0.63 V, 100 C; power at TT.
+
+==================================  ====================  ====================
+Figure                              2.0                   2.1
+==================================  ====================  ====================
+power, top, mW                      55.30                 46.76
+power, tile (tile 0's run), mW      3.193                 2.653
+power, top's own cells, mW          4.255                 4.306
+tiles' mean from their phases, mW   2.970                 2.432
+clock network, tile, mW             0.875                 0.748
+sequential, tile, mW                1.287                 0.849
+combinational, tile, mW             1.031                 1.056
+leakage, tile / top own, mW         0.030 / 0.042         0.043 / 0.043
+workload energy, top, nJ            273.4                 231.4
+setup at SS, tile / top / flat, ps  +40.6 / +18.4 / +25.6 +13.2 / +18.8 / +10.4
+hold at FF, tile / top / flat, ps   +7.2 / +11.6 / +10.1  +9.8 / +8.4 / +10.2
+port skew at the top, ps            33.4                  29.2
+tile clock latency / skew, ps       204.7 / 23.8          203.7 / 48.7
+tile port skew, ps                  7.6                   32.0
+insertion, core, ps                 478.9 to 550.6        447.1 to 530.3
+skew across the block, ps           71.7                  83.2
+SLVT share, tile / top              5.4% / 2.8%           5.8% / 2.5%
+IR drop, tile / top                 0.197% / 0.714%       0.193% / 0.677%
+cells, tile / top                   31,837 / 28,844       33,917 / 28,123
+cell area, tile / top, um2          5,294 / 4,410         5,524 / 4,459
+wire, tile / top, mm                194 / 885             208 / 885
+latency, cycles                     303                   303
+halt latency, cycles                3                     3
+mutants, tile                       93.3% / 90%           93.3% / 95%
+mutants, top                        90% / 85%             90% / 85%
+coverage, top, lines / branches     99.2% / 98.6%         99.2% / 98.2%
+DRC, LVS                            pass                  pass
+==================================  ====================  ====================
+
+The tile's skew and port skew rose with the gated branches moved away from its mean (the broadcast
+register 31 ps after it, the read-out register 16 ps before it), within the command's limits; its
+setup margin fell from +40.6 to +13.2 ps and its hold rose to +9.8 ps.
