@@ -42,7 +42,7 @@ their limits; `signoff/pending` is empty. The release 1.0 RTL was frozen at comm
   and flat timing of release 2.1 +10.4 ps.
 - The DRC deck judges a sample of windows at each run. Extra draws (`--seed 2` and `--seed 3`)
   passed on the tile four more times and the 1.0 top twice before release 1.0, on the ECO twice,
-  on each 2.0 level twice, and on each 2.1 level as listed in the release 2.1 section.
+  on each 2.0 level twice, and on each 2.1 level twice (`runs/10-power.rst`), all passed.
 - The mutant survivors of each draw are listed, with the reason each is not seen, in
   `doc/verification.rst`. Four tile survivors remain argued, without a proof.
 - Three survivors of the 2.1 top's default draw (mutants 4, 12 and 109, new with the patched
