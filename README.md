@@ -48,7 +48,8 @@ their limits; `signoff/pending` is empty. The release 1.0 RTL was frozen at comm
 - Three survivors of the 2.1 top's default draw (mutants 4, 12 and 109, new with the patched
   sources) have no better test and no argument yet (`doc/verification.rst`).
 - CI took 956 s (16 minutes) on a clean checkout of commit `4bee9d1` with an empty HOME and
-  nothing else running, within its aim of 20 minutes; it was not timed again after release 2.1.
+  nothing else running, within its aim of 20 minutes; on a clean checkout of the release 2.1
+  documentation commit `513d8a8`, beside a DRC run, it passed in 1,023 s.
 ## Release 2.1
 
 Release 2.1 is commit `fe024b3`. It is release 2.0 with its power at TT on the workload brought from
