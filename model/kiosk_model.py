@@ -192,8 +192,7 @@ class Decoder:
         result.ms_iterations = ms_iterations
 
         # load
-        channel_sign = np.asarray(sign, dtype=np.uint8)[PERMUTATION]
-        channel_magnitude = np.asarray(magnitude, dtype=np.int64)[PERMUTATION]
+        channel_sign, channel_magnitude = self._channel(sign, magnitude)
         decision = channel_sign.copy()
         if self.clear_flips:
             self.flips[:] = 0
@@ -238,7 +237,7 @@ class Decoder:
 
         # selection
         differs = decision != channel_sign
-        result.metrics = [int(v) for v in (channel_magnitude * differs).sum(axis=1)]
+        result.metrics = self._metrics(channel_magnitude, differs)
         result.eligible = [t for t in range(T) if not syndrome[t].any()]
         if result.eligible:
             key = (lambda t: (result.metrics[t], -t)) if self.metric_ties_high else (lambda t: (result.metrics[t], t))
@@ -254,6 +253,15 @@ class Decoder:
         result.data = pack_bits(result.bits)
         result.status = int(result.success) | (int(result.ms_ran) << 1) | (result.winner << 4)
         return result
+
+    # each tile's channel LLRs and metrics; a fault model replaces these too
+    def _channel(self, sign, magnitude):
+        channel_sign = np.asarray(sign, dtype=np.uint8)[PERMUTATION]
+        channel_magnitude = np.asarray(magnitude, dtype=np.int64)[PERMUTATION]
+        return channel_sign, channel_magnitude
+
+    def _metrics(self, channel_magnitude, differs):
+        return [int(v) for v in (channel_magnitude * differs).sum(axis=1)]
 
     # one bit-flipping step; a fault model replaces these
     def _flip(self, k, syndrome, unsatisfied, low):
