@@ -85,6 +85,80 @@ class CounterMutant(model.Decoder):
         super()._min_sum(result, chosen, decision, flips, syndrome, channel_magnitude, ms_iterations)
 
 
+# mutants of the 2.1 top draw (run 79), each in one tile instance
+
+METRIC_MODULO = 1 << 12
+
+
+class BroadcastMutant(model.Decoder):
+    """Tile 6's broadcast pin register with bit 152 stuck at 1. Bit 152 is magnitude bit 0 of beat
+    position 38, so bit 38 of every beat (block 2, lane 6 of each group) reaches that tile with an
+    odd magnitude, at the load and at the metric's re-broadcast alike."""
+
+    TILE = 6
+    BITS = 64 * np.arange(code.GROUPS) + 38
+
+    def _channel(self, sign, magnitude):
+        channel_sign, channel_magnitude = super()._channel(sign, magnitude)
+        stuck = np.isin(model.PERMUTATION[self.TILE], self.BITS)
+        channel_magnitude[self.TILE, stuck] |= 1
+        return channel_sign, channel_magnitude
+
+
+class MetricLaneMutant(model.Decoder):
+    """Tile 12's metric adds slot 0, lane 1 of each beat without magnitude bit 2."""
+
+    TILE = 12
+    BITS = 16 * code.BLOCKS_PER_GROUP * np.arange(code.GROUPS) + 1
+
+    def _metrics(self, channel_magnitude, differs):
+        counted = channel_magnitude.copy()
+        counted[self.TILE, self.BITS] &= 3
+        return super()._metrics(counted, differs)
+
+
+class HeldMetricMutant(model.Decoder):
+    """Tile 10's metric gate opens on a metric beat alone, so neither a reset nor a start clears
+    the sum: it starts from whatever the register held and adds each codeword's metric pass, which
+    runs whenever a tile converged."""
+
+    TILE = 10
+
+    def __init__(self, held=0):
+        super().__init__()
+        self.held = held
+        self.summed = held
+
+    def _metrics(self, channel_magnitude, differs):
+        metrics = super()._metrics(channel_magnitude, differs)
+        self.summed = (self.held + metrics[self.TILE]) % METRIC_MODULO
+        metrics[self.TILE] = self.summed
+        return metrics
+
+    def run(self, sign, magnitude, bf_iterations, ms_iterations):
+        result = super().run(sign, magnitude, bf_iterations, ms_iterations)
+        if result.eligible:
+            self.held = self.summed
+        return result
+
+
+TOP_MUTANTS = {4: BroadcastMutant, 12: MetricLaneMutant, 109: HeldMetricMutant}
+
+
+def held_window(result):
+    """Start values of tile 10's held metric that leave this codeword's output as the design's."""
+    tile = HeldMetricMutant.TILE
+    if tile not in result.eligible:
+        return METRIC_MODULO
+    others = [(result.metrics[t], t) for t in result.eligible if t != tile]
+    if not others:
+        return METRIC_MODULO
+    best = min(others)
+    if result.winner == tile:
+        return best[0] + (best[1] > tile)
+    return METRIC_MODULO - best[0] - (best[1] > tile)
+
+
 # bit flipping of many inputs at once, to the end of the longest setting
 
 def bit_flipping(sign, magnitude):
@@ -181,12 +255,94 @@ def pool_task(task):
     return len(inputs), len(reached), records
 
 
+# Each input is decoded once by the design. Mutant 4 is decoded again, and 12 and 109 change only
+# metrics, which are taken from the design's run; 12 is also tried under every lane shift.
+
+class Recorder(model.Decoder):
+    def _metrics(self, channel_magnitude, differs):
+        self.channel_magnitude = channel_magnitude
+        self.differs = differs
+        return super()._metrics(channel_magnitude, differs)
+
+
+def lane_metric_winner(result, recorder, shift):
+    """Winner of a codeword under mutant 12 with the input's lanes shifted; the shift moves every
+    tile's decisions and magnitudes with the lanes and changes no metric of the design."""
+    tile = MetricLaneMutant.TILE
+    bits = (MetricLaneMutant.BITS - 1) + (1 - shift) % code.CIRCULANT
+    lost = ((recorder.channel_magnitude[tile, bits] >= 4) & recorder.differs[tile, bits]).sum()
+    metrics = list(result.metrics)
+    metrics[tile] -= 4 * int(lost)
+    return min(result.eligible, key=lambda t: (metrics[t], t))
+
+
+def top_task(task):
+    kind, start, stop, rotation, bf_fields, ms_fields = task
+    records = []
+    for index in range(start, stop):
+        sign, magnitude = pool_input(kind, index, rotation)
+        for bf_field in bf_fields:
+            for ms_field in ms_fields:
+                recorder = Recorder()
+                real = recorder.decode_llr(sign, magnitude, bf_field, ms_field)
+                entry = {"kind": kind, "index": index, "rotation": rotation, "bf": bf_field, "ms": ms_field,
+                         "status": real.status, "eligible": real.eligible, "metrics": real.metrics}
+                wrong = BroadcastMutant().decode_llr(sign, magnitude, bf_field, ms_field)
+                if gen_cases.outcome(wrong) != gen_cases.outcome(real):
+                    records.append(dict(entry, mutant=4, shift=0, mutant_status=wrong.status))
+                if real.eligible:
+                    for shift in range(code.CIRCULANT):
+                        winner = lane_metric_winner(real, recorder, shift)
+                        if winner != real.winner:
+                            records.append(dict(entry, mutant=12, shift=shift,
+                                                mutant_status=(real.status & 0x0F) | (winner << 4)))
+                    if real.winner == HeldMetricMutant.TILE and len(real.eligible) > 1:
+                        records.append(dict(entry, mutant=109, shift=0, window=held_window(real)))
+    return stop - start, records
+
+
+def search_top(args):
+    tasks = [(kind, first, min(first + BATCH, settings[3]), rotation, args.bf, args.ms)
+             for kind, settings in gen_cases.POOLS.items()
+             for first in range(0, settings[3], BATCH) for rotation in range(4)]
+    start = time.time()
+    inputs = 0
+    records = []
+    with multiprocessing.Pool(args.workers) as workers:
+        for count, found in workers.imap_unordered(top_task, tasks):
+            inputs += count
+            records += found
+    seconds = time.time() - start
+    summary = {}
+    for number in sorted(TOP_MUTANTS):
+        mine = [r for r in records if r["mutant"] == number]
+        words = {(r["kind"], r["index"]) for r in mine}
+        found = "with another output"
+        if number == 109:
+            ties = sum(r["window"] == 1 for r in mine)
+            found = f"where tile {HeldMetricMutant.TILE} wins beside another tile ({ties} missing one held sum alone)"
+        print(f"top mutant {number}: {inputs} inputs, bf fields {list(args.bf)}, ms fields {list(args.ms)}, "
+              f"{len(mine)} {found}, from {len(words)} pool codewords", flush=True)
+        summary[number] = {"inputs": inputs, "records": mine}
+    print(f"{seconds:.0f} s", flush=True)
+    return summary
+
+
 def main():
     parser = argparse.ArgumentParser(description="search records for the tile's flip-count survivors")
     parser.add_argument("--mutants", type=int, nargs="+", default=sorted(MUTANTS))
     parser.add_argument("--workers", type=int, default=WORKERS)
     parser.add_argument("--out", type=pathlib.Path, default=None, help="JSON of the counts and the records found")
+    parser.add_argument("--top", action="store_true", help="the 2.1 top draw's survivors 4, 12 and 109 instead")
+    parser.add_argument("--bf", type=int, nargs="+", default=list(BF_FIELDS))
+    parser.add_argument("--ms", type=int, nargs="+", default=[max(MS_FIELDS)])
     args = parser.parse_args()
+    if args.top:
+        summary = search_top(args)
+        if args.out:
+            args.out.parent.mkdir(parents=True, exist_ok=True)
+            args.out.write_text(json.dumps(summary, indent=1) + "\n")
+        return 0
 
     tasks = [(kind, first, min(first + BATCH, settings[3]), rotation)
              for kind, settings in gen_cases.POOLS.items()
