@@ -20,6 +20,76 @@ SURVIVORS = [
     (106, "minsum", 15, 0, -3, 8, 4),
 ]
 
+# records found by model/search_survivors.py --top for the 2.1 top draw's survivors 4, 12 and 109
+# (run 79), in the same form. The locked bench sends exactly three survivor records, so these are
+# written only to a trial file.
+TOP_SURVIVORS = [
+    (4, "minsum", 467, 3, 0, 8, 4),
+    (12, "main", 382, 2, 9, 1, 4),
+    (109, "main", 1370, 1, 0, 1, 4),
+    (109, "main", 150, 0, 0, 8, 4),
+    (109, "main", 404, 2, 0, 8, 4),
+]
+HELD = search.HeldMetricMutant.TILE
+
+
+def top_input(kind, index, rotation, shift):
+    sign, magnitude = search.pool_input(kind, index, rotation)
+    return search.shift_lanes(sign, shift), search.shift_lanes(magnitude, shift)
+
+
+def held_misses(results):
+    """Start values of tile 10's held metric for which every record of the list gives the design's output."""
+    misses = []
+    for start in range(search.METRIC_MODULO):
+        held = start
+        caught = False
+        for result in results:
+            if not result.eligible:
+                continue
+            metrics = list(result.metrics)
+            metrics[HELD] = (held + result.metrics[HELD]) % search.METRIC_MODULO
+            caught |= min(result.eligible, key=lambda t: (metrics[t], t)) != result.winner
+            held = metrics[HELD]
+        if not caught:
+            misses.append(start)
+    return misses
+
+
+def top_records(first):
+    values = []
+    notes = []
+    held = []
+    for offset, (number, kind, index, rotation, shift, bf_field, ms_field) in enumerate(TOP_SURVIVORS, first):
+        sign, magnitude = top_input(kind, index, rotation, shift)
+        value, result = gen_cases.record((FILE_NUMBER << 8) | offset, bf_field, ms_field, sign, magnitude)
+        where = (f"{kind} pool {index}, rotation {rotation}, lanes shifted by {shift}, fields bf {bf_field} "
+                 f"ms {ms_field}, status {result.status:02x}")
+        if number == 109:
+            others = min((result.metrics[t], t) for t in result.eligible if t != HELD)
+            if result.winner != HELD:
+                raise SystemExit(f"record {offset + 1}: tile {HELD} does not win")
+            notes.append(f"top mutant 109 (tile {HELD} metric held): {where}, tile {HELD} wins at metric "
+                         f"{result.metrics[HELD]} against tile {others[1]} at {others[0]}")
+            held.append((sign, magnitude, bf_field, ms_field, result))
+        else:
+            wrong = search.TOP_MUTANTS[number]().decode_llr(sign, magnitude, bf_field, ms_field)
+            if gen_cases.outcome(wrong) == gen_cases.outcome(result):
+                raise SystemExit(f"record {offset + 1} gives the same output under top mutant {number}")
+            notes.append(f"top mutant {number}: {where}, the mutant gives {wrong.status:02x}")
+        values.append(value)
+
+    # Tile 10's metric is never cleared, so it enters each record with an unknown sum. The records
+    # must catch every start value, and the fault model itself must agree from a start of 0.
+    misses = held_misses([entry[4] for entry in held])
+    if misses:
+        raise SystemExit(f"the records miss top mutant 109 from held metrics {misses[:8]}")
+    mutant = search.HeldMetricMutant(0)
+    outcomes = [gen_cases.outcome(mutant.decode_llr(*entry[:4])) for entry in held]
+    if outcomes == [gen_cases.outcome(entry[4]) for entry in held]:
+        raise SystemExit("the records give the same outputs under top mutant 109 from a held metric of 0")
+    return values, notes
+
 
 def records():
     values = []
@@ -52,8 +122,17 @@ def main():
     parser = argparse.ArgumentParser(description="records that catch the tile's flip-count survivors")
     parser.add_argument("--check", type=pathlib.Path, nargs="?", const=OUTPUT, default=None,
                         help="compare a file with the records instead of writing them")
+    parser.add_argument("--trial", type=pathlib.Path, default=None,
+                        help="write survivors.hex's records and the top survivors' records after them to TRIAL, for a trial bench")
     args = parser.parse_args()
-    wanted = text(*records())
+    values, notes = records()
+    wanted = text(values, notes)
+    top_values, top_notes = top_records(len(values))
+    if args.trial is not None:
+        args.trial.parent.mkdir(parents=True, exist_ok=True)
+        args.trial.write_text(text(values + top_values, notes + top_notes))
+        print(f"{args.trial}: {len(values) + len(top_values)} records")
+        return 0
     if args.check is None:
         OUTPUT.parent.mkdir(parents=True, exist_ok=True)
         OUTPUT.write_text(wanted)
@@ -62,7 +141,8 @@ def main():
     if not args.check.is_file() or args.check.read_text() != wanted:
         print(f"FAIL {args.check} does not hold the records that eco/gen_survivors.py writes")
         return 1
-    print(f"{args.check}: {len(SURVIVORS)} records as generated")
+    print(f"{args.check}: {len(SURVIVORS)} records as generated, and {len(TOP_SURVIVORS)} trial records "
+          f"catch their fault models")
     return 0
 
 
