@@ -123,7 +123,7 @@ def main():
     parser.add_argument("--check", type=pathlib.Path, nargs="?", const=OUTPUT, default=None,
                         help="compare a file with the records instead of writing them")
     parser.add_argument("--trial", type=pathlib.Path, default=None,
-                        help="write survivors.hex's records and the top survivors' records after them to TRIAL, for a trial bench")
+                        help="write survivors.hex's records and the top survivors' after them, for a trial bench")
     args = parser.parse_args()
     values, notes = records()
     wanted = text(values, notes)
