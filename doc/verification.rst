@@ -181,25 +181,38 @@ releases' draws and did not count it; its report gives no reason, and it was not
 The 2.1 top configuration's default draw on the patched copy (run 79) catches 27 of 30 over all
 modules and 17 of 20 control mutants (the bars are 85% and 70%). Its survivors:
 
-======  =======  ======================================================  ==================================
+======  =======  ======================================================  ========================================
 Mutant  Draw     Change                                                  Reason
-======  =======  ======================================================  ==================================
-4       all      tile 6 ``bc_data_q[152]`` stuck at 1                    not examined
-12      all      tile 12 ``channel_magnitude[5]`` stuck at 0 in the      not examined
+======  =======  ======================================================  ========================================
+4       all      tile 6 ``bc_data_q[152]`` stuck at 1                    trial record 4 shows it, but the locked
+                                                                         bench cannot send it (below)
+12      all      tile 12 ``channel_magnitude[5]`` stuck at 0 in the      trial record 5 shows it, as for 4
                  metric's slot sum
 25      all      tile 15 flip-count enable widened (``beat_write``       as release 1.0's top survivor of
                  stuck at 1)                                             the same change (argued)
 96      control  store ``beat_q[1]`` stuck at 0 in the dropping branch   as release 1.0's (argued)
 106     control  tile flip count, bit 0 of the increment stuck at 1      as release 1.0's tile 14 survivor (argued)
-109     control  tile 10 metric gate opened by ``pending`` alone         not examined
-                 (``rst || start`` stuck at 0)
-======  =======  ======================================================  ==================================
+109     control  tile 10 metric gate opened by ``pending`` alone         trial records 6 to 8 together show it
+                 (``rst || start`` stuck at 0)                           from any held sum, as for 4
+======  =======  ======================================================  ========================================
 
-Mutants 4, 12 and 109 are new to this draw, which the patched copy's sources changed. They have no
-better test yet and no argument that they change no output; they are open. Mutant 109 leaves tile
-10's metric uncleared at a start, so the tile's weight grows across codewords; tile 10 is chosen for
-min-sum in 2 of the workload's 20 codewords, and whether any vector makes its stale weight change
-the choice was not searched.
+Mutants 4, 12 and 109 are new to this draw, which the patched copy's sources changed. Each lies in
+one tile and changes the output only where that tile's own result decides it. On the 278 records
+of ``tests/cases`` and ``eco/cases`` the model gives the design's output under 4 and 12, as the draw
+found. Tile 10 is eligible in 37 of them, alone in 8, and beaten by another tile in 29, where a
+held sum changes the winner only by wrapping below that tile's metric (at most 14 of the 4,096
+sums on any of them).
+
+Mutant 4 sets magnitude bit 0 of beat position 38 (block 2, lane 6 of each group) in tile 6, at the
+load and at the metric's re-broadcast. A magnitude of 2 then reads as 3 and is no longer low for
+the flip rule, and any even magnitude adds 1 to the tile's metric and to its min-sum reseed.
+Mutant 12 drops magnitude bit 2 of slot 0, lane 1 from tile 12's metric (original blocks 0, 4, 8,
+12 and 16, since the tile has ``m`` = 0). The tile is then 4 short for each corrected bit there of
+magnitude 4 or more, and it can win a comparison that another tile should win. Mutant 109 never
+clears tile 10's metric, so the tile enters each comparison with the sum of every earlier metric
+pass since power-up, modulo 4,096, added to its own. That sum depends on the register's start
+value and on every earlier codeword. A record on which tile 10 wins a tie misses only the held
+sums from minus its metric up to 0, so one record cannot catch every case, but three can.
 
 The flip-count survivors 30, 96 and 106 are answered by the three records of
 ``eco/cases/survivors.hex``, which ``eco/gen_survivors.py`` writes in the format of the vector
@@ -233,13 +246,71 @@ Record Mutant Input                                              Fields      Sta
 1      30     ``main`` pool 910, rotation 2, lanes shifted by 4  bf 8, ms 4  02     43, tile 4 converges
 2      96     ``main`` pool 1073, lanes shifted by 10            bf 8, ms 4  d3     02, tile 13 no longer converges
 3      106    ``minsum`` pool 15, lanes shifted by -3            bf 8, ms 4  02     c3, tile 12 converges
+4      4      ``minsum`` pool 467, rotation 3                    bf 8, ms 4  02     61, tile 6 converges
+5      12     ``main`` pool 382, rotation 2, lanes shifted by 9  bf 1, ms 4  23     c3, tile 12 wins
+6      109    ``main`` pool 1370, rotation 1                     bf 1, ms 4  a3     b3 unless the held sum is -3 to 0
+7      109    ``main`` pool 150                                  bf 8, ms 4  a1     b1 unless the held sum is -1 or 0
+8      109    ``main`` pool 404, rotation 2                      bf 8, ms 4  a1     b1 unless the held sum is 0
 ====== ====== ================================================== =========== ====== ===============================
+
+Records 4 to 8 are trial records, written only by ``eco/gen_survivors.py --trial FILE`` (below).
 
 With each change written into a copy of the RTL, where every tile carries it, the patched run
 ``axi`` fails at that mutant's record with the status in the table, and it passes on the RTL. The
 records were also seen to fail in the sign-off's mutated netlists of 30, 96 and 106, sent from run
 ``tiles`` of a trial copy of the bench. ``python3 eco/gen_survivors.py --check`` fails where the file differs from the
 records or where the fault model gives the design's output on one of them.
+
+The 2.1 top survivors 4, 12 and 109 were searched by ``model/search_survivors.py --top --bf 1 8``,
+with each mutant modelled in its one tile (``BroadcastMutant``, ``MetricLaneMutant`` and
+``HeldMetricMutant``). Every pool codeword is taken under the four block rotations with bf fields 1
+and 8 and ms field 4, and decoded once as designed. Mutant 4 is decoded again, without lane shifts.
+Mutants 12 and 109 change only metrics, which are taken from the design's run, and 12 is tried
+under all 16 lane shifts. The search took 252 s with two worker processes (8 minutes of CPU).
+Other bf and ms fields, LLR changes and lane shifts for mutant 4 were not searched, because records
+were found without them.
+
+====== ============== ========================================================== ==============
+Mutant Inputs         Runs found                                                 Pool codewords
+====== ============== ========================================================== ==============
+4      12,800         53 with another output                                     44
+12     12,800         166 with another output                                    113
+109    12,800         352 where tile 10 wins beside another tile, 12 of them     247
+                      missing only a held sum of 0
+====== ============== ========================================================== ==============
+
+On record 4, bit 166 (beat 2, position 38) has magnitude 2. Tile 6 reads it as 3 under the mutant
+and no longer flips it on two unsatisfied checks, and it converges at step 23 where no tile
+converged. On record 5 tiles 2 and 12 converge in min-sum at metric 5, and under the mutant tile 12
+reads 1 and wins. On records 6 to 8 tile 10 wins a tie with tile 11 at metrics 3, 1 and 0. A held
+sum escapes record 6 only from -3 to 0, and record 7 only where record 6 left 0 or -1, so only -3
+escapes both. Record 6 clears that sum to 0, record 7 raises it to 1, and record 8 catches it. The
+middle record must add to the sum, since one that added nothing would leave a cleared sum cleared.
+
+The bench of release 1.1 takes exactly three records from ``survivors.hex`` and then expects
+MINSUM, CODEWORDS and FAILURES at 2, 5 and 3, and the bench and every vector file are locked.
+Records 4 to 8 therefore cannot reach the sign-off's bench runs, and 4, 12 and 109 still survive
+its draw. ``eco/gen_survivors.py --trial FILE`` writes the three records of ``survivors.hex``
+followed by these five, and its ``--check`` fails where mutant 4 or 12 gives the design's output on
+its record, or where any of the 4,096 start values of tile 10's sum escapes records 6 to 8. The
+records were run in data folders of the build, each a copy of the vectors with ``survivors.hex``
+replaced:
+
+- The sign-off's own mutated bench of run 79, as ``runs/NUMBER.log.cmd`` repeats it but with
+  ``+test=axi``, on three records with the counts that the bench expects: record 4 with records 2
+  and 3, and record 5 or 6 with records 1 and 3. Mutant 4 fails at record 4 (status 61 for 02), 12
+  at record 5 (c3 for 23) and 109 at record 6 (b3 for a3), and each folder passes without a
+  mutant. On the repository's vectors the same bench passes run ``axi`` and run ``tiles`` with each
+  mutant, as in the draw, and without a mutant it fails a ``survivors.hex`` of four records
+  (``has 4 records, expected 3``).
+- Copies of the patched RTL with each mutant in its one tile, selected by ``tile_id``, in the
+  simulator as ``bench_run`` runs it. Each mutant passes all twelve runs on the repository's
+  vectors and fails at its record in the three-record folders, and the unmutated RTL passes all
+  twelve runs and the three folders. With a trial copy of the bench that takes all eight records
+  (count 8, and MINSUM, CODEWORDS and FAILURES at 4, 10 and 4), the unmutated RTL passes, 4 and 12
+  fail at records 4 and 5, and 109 fails at record 6 from four start states (four-state, two-state
+  from 0 and from 1, and random with seed 5). Records 7 and 8 were therefore not reached in
+  the simulator, and the claim that they catch the remaining sums rests on the model.
 
 Survivors 10, 19, 91 and 97 were each written into a copy of the tile's RTL, synthesized, and
 compared with the released RTL by the equivalence check in the form that ``make equivalence-tile``
