@@ -3,11 +3,12 @@
 # earlier release keep their bytes.
 LP_PATCH := eco/kiosk_2.1.patch
 LP_SRC := $(BUILD)/eco21/src
+LP_SURVIVOR_BENCH := $(BUILD)/eco21/survivor_tb.sv
 LP_TILE_RTL = $(addprefix $(LP_SRC)/,$(kiosk_tile_RTL))
 LP_TOP_RTL = $(addprefix $(LP_SRC)/,$(kiosk_top_RTL))
 
 .PHONY: lp-sources
-lp-sources: $(LP_SRC)/patched
+lp-sources: $(LP_SRC)/patched $(LP_SURVIVOR_BENCH)
 $(BUILD)/eco21/patch.hash: $(ECO_PATCH) $(LP_PATCH) $(kiosk_top_RTL) tb/kiosk_tb.sv FORCE
 	$(call stamp)
 $(LP_SRC)/patched: $(BUILD)/eco21/patch.hash
@@ -18,6 +19,10 @@ $(LP_SRC)/patched: $(BUILD)/eco21/patch.hash
 	patch -s -p1 -d $(LP_SRC) < $(LP_PATCH)
 	touch $@
 $(LP_TOP_RTL): $(LP_SRC)/patched ;
+
+# the survivor bench: the patched bench sending the 2.1 top survivors' records as well
+$(LP_SURVIVOR_BENCH): $(LP_SRC)/patched tests/survivors/survivors.hex tests/survivors/survivor_bench.py eco/gen_survivors.py
+	python3 tests/survivors/survivor_bench.py --bench $(LP_SRC)/tb/kiosk_tb.sv --out $@
 
 # tile
 kiosk_tile_1100_lp_LEVEL := kiosk_tile

@@ -184,16 +184,15 @@ modules and 17 of 20 control mutants (the bars are 85% and 70%). Its survivors:
 ======  =======  ======================================================  ========================================
 Mutant  Draw     Change                                                  Reason
 ======  =======  ======================================================  ========================================
-4       all      tile 6 ``bc_data_q[152]`` stuck at 1                    trial record 4 shows it, but the locked
-                                                                         bench cannot send it (below)
-12      all      tile 12 ``channel_magnitude[5]`` stuck at 0 in the      trial record 5 shows it, as for 4
+4       all      tile 6 ``bc_data_q[152]`` stuck at 1                    record 4, in the survivor bench (below)
+12      all      tile 12 ``channel_magnitude[5]`` stuck at 0 in the      record 5, in the survivor bench
                  metric's slot sum
 25      all      tile 15 flip-count enable widened (``beat_write``       as release 1.0's top survivor of
                  stuck at 1)                                             the same change (argued)
 96      control  store ``beat_q[1]`` stuck at 0 in the dropping branch   as release 1.0's (argued)
 106     control  tile flip count, bit 0 of the increment stuck at 1      as release 1.0's tile 14 survivor (argued)
-109     control  tile 10 metric gate opened by ``pending`` alone         trial records 6 to 8 together show it
-                 (``rst || start`` stuck at 0)                           from any held sum, as for 4
+109     control  tile 10 metric gate opened by ``pending`` alone         records 6 to 8 together, from any held
+                 (``rst || start`` stuck at 0)                           sum, in the survivor bench
 ======  =======  ======================================================  ========================================
 
 Mutants 4, 12 and 109 are new to this draw, which the patched copy's sources changed. Each lies in
@@ -253,7 +252,7 @@ Record Mutant Input                                              Fields      Sta
 8      109    ``main`` pool 404, rotation 2                      bf 8, ms 4  a1     b1 unless the held sum is 0
 ====== ====== ================================================== =========== ====== ===============================
 
-Records 4 to 8 are trial records, written only by ``eco/gen_survivors.py --trial FILE`` (below).
+Records 4 to 8 are sent only by the survivor bench (below).
 
 With each change written into a copy of the RTL, where every tile carries it, the patched run
 ``axi`` fails at that mutant's record with the status in the table, and it passes on the RTL. The
@@ -288,13 +287,23 @@ escapes both. Record 6 clears that sum to 0, record 7 raises it to 1, and record
 middle record must add to the sum, since one that added nothing would leave a cleared sum cleared.
 
 The bench of release 1.1 takes exactly three records from ``survivors.hex`` and then expects
-MINSUM, CODEWORDS and FAILURES at 2, 5 and 3, and the bench and every vector file are locked.
-Records 4 to 8 therefore cannot reach the sign-off's bench runs, and 4, 12 and 109 still survive
-its draw. ``eco/gen_survivors.py --trial FILE`` writes the three records of ``survivors.hex``
-followed by these five, and its ``--check`` fails where mutant 4 or 12 gives the design's output on
-its record, or where any of the 4,096 start values of tile 10's sum escapes records 6 to 8. The
-records were run in data folders of the build, each a copy of the vectors with ``survivors.hex``
-replaced:
+MINSUM, CODEWORDS and FAILURES at 2, 5 and 3, and the bench and every vector file are locked, so
+records 4 to 8 cannot go there. ``eco/gen_survivors.py`` writes them after the three records into
+``tests/survivors/survivors.hex``, and its ``--check`` fails where either file differs from the
+records, where mutant 4 or 12 gives the design's output on its record, or where any of the 4,096
+start values of tile 10's sum escapes records 6 to 8. ``tests/survivors/survivor_bench.py`` writes
+the survivor bench (``make lp-sources``): the patched bench as module ``kiosk_survivor_tb``, reading
+its survivor records from ``tests/survivors``, with the count at 8 and the three counters at 4, 10
+and 4, which it derives from the records' statuses. It stops where any replacement does not match
+exactly once (seen on the release 1.0 bench, which has no survivor records, and on a bench with its
+module line doubled). The 2.1 top configuration runs it as an extra bench, run ``axi`` alone. The
+sign-off command counts an extra bench in its mutant and coverage checks but not at a release, so
+a release run still lists 4, 12 and 109 as survivors.
+
+With the survivor bench, the top's default draw (run 82, bench and mutants alone) catches 29 of 30
+over all modules and 18 of 20 control mutants, 4, 12 and 109 each in the survivor bench's run
+``axi``; 25, 96 and 106 survive as above. Before the survivor bench, the records were run in data
+folders of the build, each a copy of the vectors with ``survivors.hex`` replaced:
 
 - The sign-off's own mutated bench of run 79, as ``runs/NUMBER.log.cmd`` repeats it but with
   ``+test=axi``, on three records with the counts that the bench expects: record 4 with records 2
@@ -306,7 +315,7 @@ replaced:
 - Copies of the patched RTL with each mutant in its one tile, selected by ``tile_id``, in the
   simulator as ``bench_run`` runs it. Each mutant passes all twelve runs on the repository's
   vectors and fails at its record in the three-record folders, and the unmutated RTL passes all
-  twelve runs and the three folders. With a trial copy of the bench that takes all eight records
+  twelve runs and the three folders. With a copy of the bench that takes all eight records
   (count 8, and MINSUM, CODEWORDS and FAILURES at 4, 10 and 4), the unmutated RTL passes, 4 and 12
   fail at records 4 and 5, and 109 fails at record 6 from four start states (four-state, two-state
   from 0 and from 1, and random with seed 5). Records 7 and 8 were therefore not reached in

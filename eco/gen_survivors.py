@@ -10,6 +10,7 @@ import gen_cases  # noqa: E402
 import search_survivors as search  # noqa: E402
 
 OUTPUT = ROOT / "eco" / "cases" / "survivors.hex"
+TOP_OUTPUT = ROOT / "tests" / "survivors" / "survivors.hex"
 FILE_NUMBER = 15
 
 # records found by model/search_survivors.py:
@@ -21,8 +22,8 @@ SURVIVORS = [
 ]
 
 # records found by model/search_survivors.py --top for the 2.1 top draw's survivors 4, 12 and 109
-# (run 79), in the same form. The locked bench sends exactly three survivor records, so these are
-# written only to a trial file.
+# (run 79), in the same form. The locked bench sends exactly three survivor records, so these go,
+# after those three, to tests/survivors/survivors.hex, which the survivor bench sends.
 TOP_SURVIVORS = [
     (4, "minsum", 467, 3, 0, 8, 4),
     (12, "main", 382, 2, 9, 1, 4),
@@ -59,6 +60,7 @@ def held_misses(results):
 def top_records(first):
     values = []
     notes = []
+    statuses = []
     held = []
     for offset, (number, kind, index, rotation, shift, bf_field, ms_field) in enumerate(TOP_SURVIVORS, first):
         sign, magnitude = top_input(kind, index, rotation, shift)
@@ -78,6 +80,7 @@ def top_records(first):
                 raise SystemExit(f"record {offset + 1} gives the same output under top mutant {number}")
             notes.append(f"top mutant {number}: {where}, the mutant gives {wrong.status:02x}")
         values.append(value)
+        statuses.append(result.status)
 
     # Tile 10's metric is never cleared, so it enters each record with an unknown sum. The records
     # must catch every start value, and the fault model itself must agree from a start of 0.
@@ -88,7 +91,7 @@ def top_records(first):
     outcomes = [gen_cases.outcome(mutant.decode_llr(*entry[:4])) for entry in held]
     if outcomes == [gen_cases.outcome(entry[4]) for entry in held]:
         raise SystemExit("the records give the same outputs under top mutant 109 from a held metric of 0")
-    return values, notes
+    return values, notes, statuses
 
 
 def records():
@@ -119,30 +122,27 @@ def text(values, notes):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="records that catch the tile's flip-count survivors")
-    parser.add_argument("--check", type=pathlib.Path, nargs="?", const=OUTPUT, default=None,
-                        help="compare a file with the records instead of writing them")
-    parser.add_argument("--trial", type=pathlib.Path, default=None,
-                        help="write survivors.hex's records and the top survivors' after them, for a trial bench")
+    parser = argparse.ArgumentParser(description="records that catch mutant survivors of the tile and the 2.1 top")
+    parser.add_argument("--check", type=pathlib.Path, nargs="?", const=True, default=None,
+                        help="compare both files, or the one given with the first three records, instead of writing")
     args = parser.parse_args()
     values, notes = records()
-    wanted = text(values, notes)
-    top_values, top_notes = top_records(len(values))
-    if args.trial is not None:
-        args.trial.parent.mkdir(parents=True, exist_ok=True)
-        args.trial.write_text(text(values + top_values, notes + top_notes))
-        print(f"{args.trial}: {len(values) + len(top_values)} records")
-        return 0
+    top_values, top_notes, _ = top_records(len(values))
+    files = {OUTPUT: (text(values, notes), len(values)),
+             TOP_OUTPUT: (text(values + top_values, notes + top_notes), len(values) + len(top_values))}
     if args.check is None:
-        OUTPUT.parent.mkdir(parents=True, exist_ok=True)
-        OUTPUT.write_text(wanted)
-        print(f"{OUTPUT.relative_to(ROOT)}: {len(SURVIVORS)} records")
+        for path, (wanted, count) in files.items():
+            path.parent.mkdir(parents=True, exist_ok=True)
+            path.write_text(wanted)
+            print(f"{path.relative_to(ROOT)}: {count} records")
         return 0
-    if not args.check.is_file() or args.check.read_text() != wanted:
-        print(f"FAIL {args.check} does not hold the records that eco/gen_survivors.py writes")
-        return 1
-    print(f"{args.check}: {len(SURVIVORS)} records as generated, and {len(TOP_SURVIVORS)} trial records "
-          f"catch their fault models")
+    if args.check is not True:
+        files = {args.check: files[OUTPUT]}
+    for path, (wanted, count) in files.items():
+        if not path.is_file() or path.read_text() != wanted:
+            print(f"FAIL {path} does not hold the records that eco/gen_survivors.py writes")
+            return 1
+        print(f"{path}: {count} records as generated")
     return 0
 
 

@@ -134,3 +134,10 @@ max = 0.909
 [[goal]]
 figure = "power_mw"
 max = 49.97
+
+# the survivors 4, 12 and 109 of the default mutant draw, which the locked bench's three survivor
+# records cannot reach (doc/verification.rst)
+[[extra_bench]]
+top = "kiosk_survivor_tb"
+files = ["build/eco21/survivor_tb.sv"]
+plusargs = ["+test=axi"]

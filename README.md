@@ -46,8 +46,11 @@ their limits; `signoff/pending` is empty. The release 1.0 RTL was frozen at comm
 - The mutant survivors of each draw are listed, with the reason each is not seen, in
   `doc/verification.rst`. Four tile survivors remain argued, without a proof.
 - Three survivors of the 2.1 top's default draw (mutants 4, 12 and 109, new with the patched
-  sources) are caught by five trial records in the simulator, but the locked bench takes exactly
-  three survivor records, so they still survive the draw (`doc/verification.rst`).
+  sources) are caught by five new records, which the locked bench cannot send (it takes exactly
+  three survivor records). A survivor bench generated from it sends them, and the 2.1 top
+  configuration runs it as an extra bench: its draw then catches 29 of 30 and 18 of 20 (run 82).
+  The sign-off command leaves an extra bench out at a release, so a release run still counts the
+  three as survivors (`doc/verification.rst`).
 - CI took 956 s (16 minutes) on a clean checkout of commit `4bee9d1` with an empty HOME and
   nothing else running, within its aim of 20 minutes; on a clean checkout of the release 2.1
   documentation commit `513d8a8`, beside a DRC run, it passed in 1,023 s.
@@ -108,7 +111,7 @@ The figures of release 2.1 (runs 78 and 79, and the own checks of the same run) 
 | Halt latency | 3 cycles | 3 cycles | 3 cycles |
 | Scan chains | every chain shifts | 10 of 10 | 10 of 10 |
 | Lockstep with release 2.0 | no difference | .. | 0 differences in 12 runs |
-| Mutants caught, default draw | 85% and 70% | tile 93.3% / 90%, top 90% / 85% | tile 93.3% / 95%, top 90% / 85% (three new top survivors caught only by trial records, `doc/verification.rst`) |
+| Mutants caught, default draw | 85% and 70% | tile 93.3% / 90%, top 90% / 85% | tile 93.3% / 95%, top 90% / 85% (three new top survivors, caught by the survivor bench outside a release: 96.7% / 90%, run 82) |
 | Coverage, top | 90% | 99.2% / 98.6% | 99.2% / 98.2% |
 | Outline, ports, pins, pin order | as released | 0 changes | 0 changes at both levels against 2.0 |
 | Cells, cell area, wire (tile) | none | 31,837, 5,294 um2, 194 mm | 33,917, 5,524 um2, 208 mm |
