@@ -296,9 +296,9 @@ define signoff_release
 	exit $$status
 endef
 
-# The earlier releases' final DEF and GDS files against their recorded MD5 sums (signoff/bytes, in
-# md5sum's format with paths under the build folder); a missing file or an unparsed line fails too.
-.PHONY: release-bytes release-bytes-1.0 release-bytes-1.1 release-bytes-2.0 release-bytes-fault
+# The releases' final DEF and GDS files against their recorded MD5 sums (signoff/bytes, in md5sum's
+# format with paths under the build folder); a missing file or an unparsed line fails too.
+.PHONY: release-bytes release-bytes-1.0 release-bytes-1.1 release-bytes-2.0 release-bytes-2.1 release-bytes-fault
 release-bytes: release-bytes-1.0 release-bytes-1.1 release-bytes-2.0
 # arguments: release, the targets that build it
 define release_bytes
@@ -309,6 +309,7 @@ endef
 $(eval $(call release_bytes,1.0,tile top))
 $(eval $(call release_bytes,1.1,eco-layout))
 $(eval $(call release_bytes,2.0,grade))
+$(eval $(call release_bytes,2.1,lp))
 # the check fails on one changed byte in a copy of release 1.0's tile DEF
 release-bytes-fault: tile
 	rm -rf $(BUILD)/bytes_fault && mkdir -p $(BUILD)/bytes_fault/kiosk_tile
@@ -320,11 +321,12 @@ release-bytes-fault: tile
 	@echo "release-bytes-fault: the changed byte fails the check, as it must"
 
 # make signoff: releases 1.0, 1.1 and 2.0 rebuilt and compared with their recorded bytes, then
-# release 2.1 signed off whole. signoff-1.0, -1.1, -2.0 sign off an earlier release again.
+# release 2.1 checked against its own recorded bytes and signed off whole. signoff-1.0, -1.1, -2.0
+# sign off an earlier release again.
 .PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-grade
 signoff: release-bytes
 	$(MAKE) --no-print-directory signoff-2.1
-signoff-2.1: lp lp-sources
+signoff-2.1: release-bytes-2.1 lp-sources
 	$(call signoff_release,2.1,kiosk_tile_1100_lp kiosk_top_1100_lp)
 signoff-1.0: release-bytes-1.0
 	$(call signoff_release,1.0,kiosk_tile kiosk_top)
