@@ -31,3 +31,18 @@ tile-mean-2.0: $(PHASES_OUT)/workload.log $(MEASURE_OUT)/kiosk_tile_1100_min_sum
 tile-mean-2.1: $(PHASES_OUT)/workload.log $(MEASURE_OUT)/kiosk_tile_1100_lp_min_sum/report.json \
     $(MEASURE_OUT)/kiosk_tile_1100_lp_not_chosen/report.json
 	$(call tile_mean,kiosk_tile_1100_lp)
+
+# Each tile's own activity: sixteen power runs of the command, on configurations that differ from the
+# tile's only in the bench's named instance (tests/power/tile_configs.py writes them under the build
+# folder). The mean of the sixteen stands beside the command's figure, which is tile 0's.
+TILE_CONFIGS := $(MEASURE_OUT)/tiles
+tile_power_reports = $(foreach tile,$(shell seq 0 15),$(MEASURE_OUT)/$(1)_tile$(tile)/report.json)
+$(TILE_CONFIGS)/%.stamp: signoff/%.toml designs/%.json tests/power/tile_configs.py
+	python3 tests/power/tile_configs.py --config $< --out $(TILE_CONFIGS)
+	touch $@
+$(MEASURE_OUT)/kiosk_tile_1100_lp_tile%/report.json: $(TILE_CONFIGS)/kiosk_tile_1100_lp.stamp
+	signoff run $(TILE_CONFIGS)/kiosk_tile_1100_lp_tile$*.toml --only power --out $(MEASURE_OUT)/kiosk_tile_1100_lp_tile$* \
+	  -j $(SIGNOFF_JOBS) > $(MEASURE_OUT)/kiosk_tile_1100_lp_tile$*.log 2>&1 || { tail -5 $(MEASURE_OUT)/kiosk_tile_1100_lp_tile$*.log; false; }
+.PHONY: tile-power-2.1
+tile-power-2.1: $(call tile_power_reports,kiosk_tile_1100_lp)
+	python3 tests/power/tile_mean.py --tiles $(MEASURE_OUT)/kiosk_tile_1100_lp_tile --report $(BUILD)/signoff/kiosk_tile_1100_lp/report.json

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The sixteen tiles' mean power on the workload, estimated from each tile's own phases.
+"""The sixteen tiles' mean power on the workload, from each tile's own power run (--tiles) or
+estimated from each tile's own phases.
 
 The sign-off command counts every tile at the power of one tile's run (tile 0's activity). This
 reads, from a bench run with the phase counter beside it, each tile's core cycles in min-sum and
@@ -21,13 +22,43 @@ def report_power(path):
     return figures["power_mw"]
 
 
+def measured(prefix, report):
+    power0 = report_power(report)
+    print("tile  power mW  clock mW  internal mW  switching mW  leakage mW")
+    total = 0.0
+    for tile in range(TILES):
+        path = f"{prefix}{tile}/report.json"
+        data = json.load(open(path))
+        figures = data.get("figures", {})
+        status = data.get("checks", {}).get("power", {}).get("status")
+        if status != "pass":
+            sys.exit(f"ERROR: the power check of {path} says {status!r}")
+        keys = ("power_mw", "clock_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw")
+        if any(key not in figures for key in keys):
+            sys.exit(f"ERROR: {path} lacks one of {', '.join(keys)}")
+        values = [figures[key] for key in keys]
+        if values[0] <= 0:
+            sys.exit(f"ERROR: {path} gives no positive power")
+        total += values[0]
+        print(f"{tile:4d}  " + "  ".join(f"{value:{len(key) - 1}.3f}" for value, key in
+                                           zip(values, ("power mW", "clock mW", "internal mW", "switching mW", "leakage mW"))))
+    mean = total / TILES
+    print(f"mean of {TILES} tiles' own runs: {mean:.3f} mW against the sign-off figure {power0:.3f} mW ({report}): "
+          f"{mean - power0:+.3f} mW a tile, {TILES * (mean - power0):+.2f} mW over the block")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--log", required=True, help="bench log with PHASES lines")
     parser.add_argument("--report", required=True, help="the tile's sign-off report (power_mw)")
-    parser.add_argument("--min-sum", required=True, help="sign-off report of the tile's power in a min-sum window")
-    parser.add_argument("--not-chosen", required=True, help="the same in a window where the tile is not chosen")
+    parser.add_argument("--tiles", help="folder prefix of the sixteen power runs, one a tile (PREFIX0 to PREFIX15)")
+    parser.add_argument("--log", help="bench log with PHASES lines")
+    parser.add_argument("--min-sum", help="sign-off report of the tile's power in a min-sum window")
+    parser.add_argument("--not-chosen", help="the same in a window where the tile is not chosen")
     args = parser.parse_args()
+    if args.tiles:
+        return measured(args.tiles, args.report)
+    if not (args.log and args.min_sum and args.not_chosen):
+        sys.exit("ERROR: --log, --min-sum and --not-chosen are needed without --tiles")
 
     phases = {}
     for line in open(args.log):
