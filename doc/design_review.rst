@@ -302,10 +302,9 @@ names the test or run that covers it.
      - medium
      - The record gives the sixteen tiles' mean from each tile's own activity beside the command's
        figure.
-     - ``make tile-mean-2.0`` and ``tile-mean-2.1`` (``tests/power``): each tile's cycles in
-       min-sum counted beside the locked workload, priced by two power windows of the command;
-       the mean tile is 2.970 mW against tile 0's 3.193 mW in 2.0 and 2.432 against 2.653 mW in
-       2.1, an estimate from phases, not a run of each tile's own activity
+     - ``make tile-power-2.1`` (``tests/power``): the command's power check on each 2.1 tile's
+       own activity, sixteen runs, mean 2.404 mW against tile 0's 2.653 mW. Release 2.0's mean is
+       an estimate from phases (``make tile-mean-2.0``: 2.970 against 3.193 mW), not sixteen runs
        (``runs/10-power.rst``)
    * - H3
      - An RTL parameter set in synthesis alone leaves the bench and rtl checks on the default
@@ -314,8 +313,9 @@ names the test or run that covers it.
      - The RTL change is ``eco/kiosk_2.1.patch``, applied after the 1.1 patch to a copy of its own
        (``build/eco21/src``) that the 2.1 design files name; it changes the tile alone.
      - the 2.1 tile's and top's bench and rtl checks on the patched copy (both passed), and
-       ``make release-bytes``: releases 1.0, 1.1 and 2.0 rebuilt after this release's flow
-       changes, every final DEF and GDS equal to its recorded MD5 sum
+       ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of release 2.1 (runs 80 and
+       81): releases 1.0, 1.1 and 2.0 rebuilt, every final DEF and GDS equal to its recorded MD5
+       sum, then release 2.1 signed off
    * - H4
      - A gate that reopens a cycle late in a tile that is not chosen changes its weight with no
        output moving in most runs, and register-matched equivalence fails on any held register.

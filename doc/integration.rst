@@ -260,9 +260,10 @@ for chip integration:
 
 - Power and current. 46.76 mW at TT on the workload, against 55.30 mW in release 2.0: 66.8 mA
   from the 0.7 V supply on average over the workload. The sign-off command counts each tile at
-  tile 0's run (2.653 mW); from each tile's own phases the tiles' mean is 2.432 mW. A tile that is
-  not chosen for min-sum draws 0.95 mW (1.47 mW in release 2.0), so the block's current varies
-  more with the codeword than before: about 7.0 mW for a tile in min-sum against 0.95 mW idle.
+  tile 0's run (2.653 mW); from a power run of each tile's own activity the tiles' mean is
+  2.404 mW. A tile that is not chosen for min-sum draws 0.95 mW (1.47 mW in release 2.0), so the
+  block's current varies more with the codeword than before: about 7.0 mW for a tile in min-sum
+  against 0.95 mW idle.
 - Clock tree at the pins. The ``clk`` pin, the insertion limits and skew limit are unchanged. Inside
   each tile, the broadcast, read-out and metric registers now take their clock through gates of
   their own; the tile's timing views carry the new arrivals, and the top is closed against them.
@@ -300,3 +301,5 @@ and 65), and from ``make own-checks-2.0`` on the same layout bytes.
 
 The release 2.1 figures come from the sign-off command's runs of both 2.1 levels with its release
 bars at commit ``fe024b3`` (runs 78 and 79 of the run table), and from ``make own-checks-2.1`` on the same layout bytes.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit rebuilt the same
+bytes and gave the same verdicts and figures (runs 80 and 81).

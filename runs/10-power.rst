@@ -371,12 +371,43 @@ Release       Tile 0 mW    Mean mW      Over 16 tiles
 2.1           2.653        2.432        -3.53 mW
 ============  ===========  ===========  =============
 
-This is an estimate from phases, not a power run of each tile's own activity, which was not made
-(sixteen runs of the command's power check, about half an hour each). On release 2.0 it is
-consistent with the whole-workload figure: priced at its three windows, tile 0's cycles give
-3.16 mW against the command's 3.193 mW. The script stops on a bench log with any tile's line
-missing (seen on a truncated log). The command counts every tile at tile 0's power, so its top
-figure is about 3.5 mW above the mean's.
+This is an estimate from phases. On release 2.0 it is consistent with the whole-workload figure:
+priced at its three windows, tile 0's cycles give 3.16 mW against the command's 3.193 mW. The
+script stops on a bench log with any tile's line missing (seen on a truncated log).
+
+For release 2.1 the tiles' own activity was then run. ``make tile-power-2.1`` writes sixteen
+configurations that differ from the tile's only in the bench's named instance
+(``tests/power/tile_configs.py``, under the build folder) and runs the command's power check alone
+on each, 1,615 to 2,122 s a run, two or three side by side. ``tile_mean.py --tiles`` reads the sixteen reports and stops on a
+missing report or a power check that did not pass (seen when a first run of tile 13 was stopped by
+the out-of-memory killer in its compile; the run was repeated):
+
+====  ========  ========  ===========  ============  ==========  ============
+Tile  Total mW  Clock mW  Internal mW  Switching mW  Leakage mW  Min-sum cyc.
+====  ========  ========  ===========  ============  ==========  ============
+0     2.653     0.748     1.498        1.113         0.043       1,182
+1     2.655     0.746     1.500        1.113         0.043       1,182
+2     2.653     0.746     1.498        1.113         0.043       1,182
+3     2.895     0.774     1.635        1.218         0.043       1,379
+4     3.396     0.829     1.919        1.434         0.043       1,773
+5     2.645     0.746     1.493        1.110         0.043       1,182
+6     2.404     0.718     1.355        1.006         0.043       985
+7     2.398     0.718     1.352        1.004         0.043       985
+8     2.643     0.746     1.491        1.109         0.043       1,182
+9     2.646     0.746     1.493        1.111         0.043       1,182
+10    1.671     0.637     0.938        0.689         0.044       394
+11    1.911     0.663     1.073        0.795         0.043       591
+12    2.151     0.690     1.211        0.897         0.043       788
+13    1.915     0.665     1.078        0.794         0.043       591
+14    1.912     0.663     1.076        0.794         0.043       591
+15    1.911     0.665     1.075        0.793         0.043       591
+====  ========  ========  ===========  ============  ==========  ============
+
+Tile 0's run repeats the sign-off figure exactly (2.653 mW). The mean is 2.404 mW, 0.249 mW a tile
+and 3.99 mW over the block below the command's count, so the block draws about 42.8 mW on the
+workload against the signed-off 46.76 mW. The phase estimate (2.432 mW) was 1.2% high. Power
+follows min-sum cycles almost linearly, about 1.25 uW a cycle of the 5,437. Release 2.0's mean was
+not run this way and stays an estimate.
 
 The 2.1 top and sign-off (runs 77 to 79)
 ----------------------------------------
@@ -403,8 +434,8 @@ with the top's goals ``power_mw`` 46.758 (at most 49.97), ``period_ns`` 0.909 an
 cycles, the frozen ports, pins, pin order and outline unchanged from release 2.0's DEFs at both
 levels, and every figure within 2% of the recorded runs 76 and 77. It exited 0 after 6,426 s; the
 layouts were not rebuilt. The mutant draws ran on the patched copy: tile 28 of 30 and 19 of 20,
-top 27 of 30 and 17 of 20, with the survivors in ``doc/verification.rst`` (three of the top's are
-new and open).
+top 27 of 30 and 17 of 20, with the survivors in ``doc/verification.rst``. Three of the top's
+(4, 12 and 109) are new; the survivor bench catches them outside a release (run 82, below).
 
 Own checks of release 2.1 in that run (``make own-checks-2.1``, each printing the builds it read):
 
@@ -425,6 +456,51 @@ Two extra DRC draws of each 2.1 level, each with its own ``--out``
 (``signoff run signoff/kiosk_LEVEL_1100_lp.toml --only drc --seed N``): all four passed, on the same bytes as
 the release runs: the tile with ``--seed 2`` (1,422 s) and ``--seed 3`` (1,215 s), the top with
 ``--seed 2`` (6,557 s) and ``--seed 3`` (5,075 s), both beside other runs.
+
+``make signoff`` from a clean checkout (runs 80 and 81)
+----------------------------------------------------
+
+The release target in full was run from a clean checkout of commit ``fe024b3`` (tag 2.1), beside
+the shared folder that the lock check reads, with an empty build folder and the environment kept
+(``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8`` under ``time``). It rebuilt
+release 1.0 (9.5 minutes), the 1.1 ECO (3 minutes), release 2.0 (11 minutes) and release 2.1
+(10.5 minutes), and all ten earlier DEF and GDS files matched ``signoff/bytes``::
+
+    release 1.0: final DEF and GDS against signoff/bytes/1.0.md5
+    kiosk_tile/final.def: OK
+    ...
+    release 2.0: final DEF and GDS against signoff/bytes/2.0.md5
+    kiosk_top_1100/final.gds: OK
+
+The 2.1 tile and top came out byte-for-byte equal to the working build that runs 78 and 79 signed
+off; their sums are now ``signoff/bytes/2.1.md5``, which ``make signoff-2.1`` checks first. The
+sign-off then ran on the tile (run 80, 36 minutes) and the top (run 81, 75 minutes, of which its
+DRC 4,439 s), with the own checks beside them::
+
+    SIGNOFF PASS kiosk_tile_1100_lp: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS kiosk_top_1100_lp: 32 passed; not applicable: antenna, rebuilt
+    release 2.1: sign-off passed
+
+Wall time 8,739 s (2 h 26 min), exit 0, peak resident memory of one process 13.6 GB. Every figure
+equals runs 78 and 79 (top 46.758 mW, setup +18.8 ps, hold +8.4 ps; tile 2.653 mW, +13.2 ps,
++9.8 ps; mutants tile 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20), and the own checks read
+the same (insertion 447.1 to 530.3 ps, skew 83.2 ps, flat setup +10.4 ps and hold +10.2 ps, SLVT
+5.8% and 2.5%, scan 10 of 10, halt 3 cycles, lockstep 0 differences). Beside it ran two, then
+one, of the tile power runs above at a lower priority, so the time is that of a busy machine.
+
+A first attempt of the same command is not counted: the byte checks of 1.0, 1.1 and 2.0
+and the tile's SIGNOFF PASS were reached, but the kernel's out-of-memory killer stopped the top's
+sign-off after 16 checks (at 786 s), while three tile power runs, a mutant run and a survivor
+search ran beside it. The second attempt ran with the power runs marked to be killed first.
+
+The survivor bench (run 82)
+---------------------------
+
+The 2.1 top configuration now runs the survivor bench (``doc/verification.rst``) as an extra
+bench. ``signoff run signoff/kiosk_top_1100_lp.toml --only bench,mutants`` in the working build:
+bench 15 of 15, mutants 29 of 30 over all modules (96.7%) and 18 of 20 control mutants (90%), with
+4, 12 and 109 caught in ``kiosk_survivor_tb.test=axi`` and 25, 96 and 106 surviving as before. The
+command leaves an extra bench out at a release, so runs 79 and 81 count the three as survivors.
 
 ``make views`` wrote the 2.1 views of both levels into ``build/views/2.1`` and read them back (the
 pins of each Liberty view against its abstract at SS, TT and FF, each SDC on its netlist, one top

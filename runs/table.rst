@@ -89,6 +89,9 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 77  top      2.1, sign-off --record         sign-off      \+18.8  0      8.4   ..        0     4459    28123
 78  tile     2.1, release                   sign-off      \+13.2  0      9.8   ..        0     5524    33917
 79  top      2.1, release                   sign-off      \+18.8  0      8.4   ..        0     4459    28123
+80  tile     2.1, make signoff, clean       sign-off      \+13.2  0      9.8   ..        0     5524    33917
+81  top      2.1, make signoff, clean       sign-off      \+18.8  0      8.4   ..        0     4459    28123
+82  top      2.1, survivor bench, mutants   bench         ..      ..     ..    ..        ..    ..      ..
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in

@@ -26,14 +26,10 @@ signed off by the sign-off command with its release bars and with the project's 
 their limits; `signoff/pending` is empty. The release 1.0 RTL was frozen at commit `8c5feab`; the
 1.1 change lives in `eco/kiosk_1.1.patch` and the 2.1 change in `eco/kiosk_2.1.patch`. Open:
 
-- `make signoff` in its new form (releases 1.0, 1.1 and 2.0 rebuilt and compared with their
-  recorded bytes, then release 2.1 signed off) has not been run whole from a clean checkout, nor
-  timed. Its parts ran in the working build: `make release-bytes` rebuilt the three earlier
-  releases through the stages whose scripts changed for 2.1 and found all ten files equal to their
-  recorded sums, and `make signoff-2.1 SIGNOFF_FLAGS=--release` signed off release 2.1.
-- The sixteen tiles' mean power is an estimate from each tile's phases priced by two measured
-  windows (`make tile-mean-2.1`: 2.432 mW against tile 0's 2.653 mW), not sixteen power runs of
-  each tile's own activity.
+- The sign-off command counts every tile at tile 0's power, 2.653 mW. Sixteen power runs of the
+  command, one on each tile's own activity (`make tile-power-2.1`), give a mean of 2.404 mW, so the
+  block's own figure on the workload is about 4.0 mW below the signed-off 46.76 mW. Release 2.0's
+  mean is only estimated from phases (2.970 mW).
 - The 2.1 tile's equivalence with release 2.0's at its outputs, registers unmatched, is
   inconclusive in the equivalence tool (`tools/excerpts.rst`); the lockstep simulation of every
   locked bench run (0 differences) stands in its place.
@@ -54,6 +50,7 @@ their limits; `signoff/pending` is empty. The release 1.0 RTL was frozen at comm
 - CI took 956 s (16 minutes) on a clean checkout of commit `4bee9d1` with an empty HOME and
   nothing else running, within its aim of 20 minutes; on a clean checkout of the release 2.1
   documentation commit `513d8a8`, beside a DRC run, it passed in 1,023 s.
+
 ## Release 2.1
 
 Release 2.1 is commit `fe024b3`. It is release 2.0 with its power at TT on the workload brought from
@@ -62,8 +59,8 @@ function (REVISION reads 0x00000011), ports, pins, pin order, outline, layers, p
 chains, at 0.909 ns and 1.818 ns (`runs/10-power.rst`). For chip integration:
 
 - Power at TT on the workload: 46.76 mW (231.4 nJ over the workload, against 273.4 nJ), each
-  tile counted at tile 0's run (2.653 mW); counted from each tile's own phases, the tiles' mean is
-  2.432 mW.
+  tile counted at tile 0's run (2.653 mW); from a power run of each tile's own activity, the
+  tiles' mean is 2.404 mW (about 42.8 mW for the block).
 - Clocks: unchanged at the pins. Inside the tile the broadcast, read-out and metric registers take
   their clock through gates of their own; the tile's timing views carry the new arrivals (broadcast
   registers about 31 ps after the tile's mean, read-out registers about 16 ps before it).
@@ -78,27 +75,35 @@ and the top's outputs on every locked bench run. The levels are built by `lp.mk`
 `build/kiosk_tile_1100_lp` and `build/kiosk_top_1100_lp`. At that commit, in the working build
 whose layouts the recording runs 76 and 77 had signed off, `make signoff-2.1
 SIGNOFF_FLAGS=--release` ran the sign-off command with its release bars on the 2.1 tile and top,
-with the project's own checks beside them (not from a clean checkout: that run of `make signoff`
-is open, below):
+with the project's own checks beside them (runs 78 and 79, 6,426 s). Then, from a clean checkout
+of that commit with an empty build folder, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`
+rebuilt releases 1.0, 1.1 and 2.0, found all ten final DEF and GDS files equal to their recorded
+sums, built release 2.1 to the same bytes as the working build, and signed it off (runs 80 and 81)
+in 8,739 s (2 h 26 min), exit 0:
 
     SIGNOFF PASS kiosk_tile_1100_lp: 30 passed; not applicable: macros, antenna, rebuilt, levels
     SIGNOFF PASS kiosk_top_1100_lp: 32 passed; not applicable: antenna, rebuilt
 
-The run took 6,426 s in the working build, whose layouts it did not need to rebuild; the top's
-power goal read 46.758 mW against at most 49.97 mW. The earlier releases' bytes were checked in
-the same build by `make release-bytes` (all ten files equal to their recorded sums). Two extra DRC
+The builds and byte checks took 34 minutes, the tile's sign-off 36 and the top's 75, of which its
+DRC 74 (beside it, power runs of the tile at a lower priority). The top's power goal read
+46.758 mW against at most 49.97 mW. A first attempt of that run was lost when the kernel's
+out-of-memory killer stopped the top's sign-off after 16 checks had passed, with other runs
+beside it; the earlier releases' bytes and the tile's SIGNOFF PASS had already been reached
+(`runs/10-power.rst`). The 2.1 DEF and GDS sums are now recorded too (`signoff/bytes/2.1.md5`),
+and `make signoff-2.1` compares them first. Two extra DRC
 draws of each 2.1 level (`--seed 2` and `--seed 3`) are listed in `runs/10-power.rst`. The first
 attempt of the plan's RTL lever met the goal, so the tree and sizing levers were not tried.
 
 ![Placed cells of the 2.1 top by unit, drawn as the release 1.0 picture](doc/layout_2.1.png)
 
-The figures of release 2.1 (runs 78 and 79, and the own checks of the same run) beside release 2.0's (runs 64 and 65).
+The figures of release 2.1 (runs 78 and 79, and the own checks of the same run; the clean-checkout
+runs 80 and 81 gave the same) beside release 2.0's (runs 64 and 65).
 
 | Target | Limit | 2.0 | 2.1 |
 |---|---|---|---|
-| Power at TT, workload | 49.97 mW | 55.30 mW (tile 3.193 mW) | 46.76 mW (tile 2.653 mW) |
+| Power at TT, workload | 49.97 mW | 55.30 mW (tile 3.193 mW) | 46.76 mW (tile 2.653 mW; the sixteen tiles' own mean 2.404 mW) |
 | Workload energy | 247.1 nJ | 273.4 nJ | 231.4 nJ |
-| Tiles' mean from their own phases | none | 2.970 mW | 2.432 mW |
+| Tiles' mean | none | 2.970 mW (estimate from phases) | 2.404 mW (sixteen runs; 2.432 mW from phases) |
 | Core clock, setup at SS | 0.909 ns, 5% OCV, 30 ps | tile +40.6 ps, top +18.4 ps, flat +25.6 ps | tile +13.2 ps, top +18.8 ps, flat +10.4 ps |
 | Hold, worst corner (FF) | 8 ps uncertainty | tile +7.2 ps, top +11.6 ps, flat +10.1 ps | tile +9.8 ps, top +8.4 ps, flat +10.2 ps |
 | Scan shift, 100 MHz | met | top +0.39 ns | top +0.38 ns |
@@ -306,8 +311,9 @@ layout-picture`, `layout-picture-2.0` and `layout-picture-2.1` draw the floorpla
 `build/`. For release 2.1, `make lp` builds both levels (`lp.mk`), `make lockstep-fault` shows the
 lockstep comparison failing on a late gate, `make power-table-2.0` and `power-table-2.1` group each
 level's power from its sign-off run by group, unit and register class, `make clock-groups` gives
-the clock arrival of the tile's pin register groups, and `make tile-mean-2.0` and `tile-mean-2.1`
-estimate the sixteen tiles' mean power from each tile's phases (`tests/power`). CI
+the clock arrival of the tile's pin register groups, `make tile-mean-2.0` and `tile-mean-2.1`
+estimate the sixteen tiles' mean power from each tile's phases, and `make tile-power-2.1` runs the
+command's power check on each 2.1 tile's own activity (`tests/power`). CI
 runs `make -j 8 -k --output-sync=target check THREADS=4`, its parts side by side.
 
 ## Tools needed
