@@ -49,7 +49,8 @@ their limits; `signoff/pending` is empty. The release 1.0 RTL was frozen at comm
   three as survivors (`doc/verification.rst`).
 - CI took 956 s (16 minutes) on a clean checkout of commit `4bee9d1` with an empty HOME and
   nothing else running, within its aim of 20 minutes; on a clean checkout of the release 2.1
-  documentation commit `513d8a8`, beside a DRC run, it passed in 1,023 s.
+  documentation commit `513d8a8`, beside a DRC run, it passed in 1,023 s, and on a clean checkout
+of `4b6ff8e` (with the survivor bench), on a quiet machine, in 971 s.
 
 ## Release 2.1
 
