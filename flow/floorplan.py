@@ -22,6 +22,10 @@ TRACKS = {
 def read_settings(path):
     settings = {}
     for line in open(path):
+        source = re.match(r"\s*source\s+(flow/\S+\.tcl)\s*$", line)
+        if source:
+            settings.update(read_settings(source.group(1)))
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if match:
             value = match.group(2)
@@ -85,6 +89,10 @@ def snap_up(value, grid):
 
 def snap_down(value, grid):
     return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_round(value, grid):
+    return max(round(value / grid), 1) * grid
 
 
 def on_track(value, layer):
@@ -236,7 +244,8 @@ def plan_top(netlist, sizes, settings):
     array_width = columns * tile_width + (columns - 1) * column_channel
     north_height = snap_up(north_area / utilization / (west_channel + array_width + edge_x), Y_GRID)
     core_height = snap_up(edge_y + array_height + row_channel + north_height, Y_GRID)
-    west_width = snap_up(west_area / utilization / core_height, X_GRID)
+    strip_rounding = snap_round if settings.get("STRIP_ROUNDING") == "nearest" else snap_up
+    west_width = strip_rounding(west_area / utilization / core_height, X_GRID)
     core_width = snap_up(west_width + west_channel + array_width + edge_x, X_GRID)
 
     cx, cy = margin, margin
