@@ -85,7 +85,7 @@ $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v flow/floorplan.py flow/floor
     constraints/$(1)/func.sdc $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) $$($(1)_SETTINGS) $$($(1)_PLAN) FORCE
 	$$(call stamp,$(kit_text) --section flow/$(1).tcl:floorplan)
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
-	$(if $($(1)_PLAN),cp $($(1)_PLAN) $(BUILD)/$(1)/floorplan_plan.tcl,python3 flow/floorplan.py --level $(subst kiosk_,,$(1)) \
+	$(if $($(1)_PLAN),cp $($(1)_PLAN) $(BUILD)/$(1)/floorplan_plan.tcl,python3 flow/floorplan.py --level $(subst kiosk_,,$(or $($(1)_LEVEL),$(1))) \
 	  --settings flow/$(1).tcl --netlist $(BUILD)/$(1)/synth.v $(addprefix --lef ,$(SC_LEFS) $($(1)_MACRO_LEFS)) \
 	  --out $(BUILD)/$(1)/floorplan_plan.tcl)
 	$(call layout,$(1),floorplan)
@@ -188,7 +188,7 @@ CI_TILE ?= kiosk_tile
 ci-tile: $(BUILD)/$(CI_TILE)/global_place.odb
 	CHECK_STAGE=global_place CHECK_MODE=func $(call layout,$(CI_TILE),check_constraints)
 	CHECK_STAGE=global_place CHECK_MODE=shift $(call layout,$(CI_TILE),check_constraints)
-	python3 flow/check_floorplan.py --level tile --settings $(firstword $(or $($(CI_TILE)_SETTINGS),flow/$(CI_TILE).tcl)) \
+	python3 flow/check_floorplan.py --level tile --settings flow/$(CI_TILE).tcl \
 	  --limits signoff/kiosk_tile.limits.toml --netlist $(BUILD)/$(CI_TILE)/synth.v --def $(BUILD)/$(CI_TILE)/global_place.def
 equivalence-tile: $(BUILD)/$(CI_TILE)/global_place.odb
 	$(call equivalence,kiosk_tile,$(BUILD)/$(CI_TILE)/global_place.v,$(or $($(CI_TILE)_RTL),$(kiosk_tile_RTL)),,$(kiosk_tile_CLOCKS),$(CI_TILE))
@@ -265,7 +265,7 @@ RELEASE_2_1 = FLAT_TILE=$(BUILD)/kiosk_tile_1100_lp FLAT_TOP=$(BUILD)/kiosk_top_
   SCAN_TOP_NETLIST=$(BUILD)/kiosk_top_1100_lp/final.v HALT_OUT=$(BUILD)/2.1/halt HALT_RTL="$(LP_TOP_RTL)"
 OWN_CHECKS := clock-insertion flat-timing vt-mix check-scan check-halt
 .PHONY: own-checks own-checks-1.0 own-checks-1.1 own-checks-2.0 own-checks-2.1
-own-checks: own-checks-2.1
+own-checks: own-checks-3.0
 own-checks-1.0: tile top
 	@status=0; for check in $(OWN_CHECKS); do \
 	  echo "release 1.0: $$check"; $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -320,12 +320,11 @@ release-bytes-fault: tile
 	  echo "release-bytes-fault: the changed byte was not seen"; exit 1; fi
 	@echo "release-bytes-fault: the changed byte fails the check, as it must"
 
-# make signoff: releases 1.0, 1.1 and 2.0 rebuilt and compared with their recorded bytes, then
-# release 2.1 checked against its own recorded bytes and signed off whole. signoff-1.0, -1.1, -2.0
-# sign off an earlier release again.
+# make signoff: releases 1.0, 1.1, 2.0 and 2.1 rebuilt and compared with their recorded bytes, then
+# release 3.0 signed off whole. signoff-1.0, -1.1, -2.0 and -2.1 sign off an earlier release again.
 .PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-grade
-signoff: release-bytes
-	$(MAKE) --no-print-directory signoff-2.1
+signoff: release-bytes release-bytes-2.1
+	$(MAKE) --no-print-directory signoff-3.0
 signoff-2.1: release-bytes-2.1 lp-sources
 	$(call signoff_release,2.1,kiosk_tile_1100_lp kiosk_top_1100_lp)
 signoff-1.0: release-bytes-1.0
@@ -346,5 +345,6 @@ include eco/check.mk
 include eco/layout.mk
 include grade.mk
 include lp.mk
+include compact.mk
 include tests/lockstep/lockstep.mk
 include tests/power/power.mk

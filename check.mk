@@ -8,7 +8,7 @@ CHECK_EARLY_JOBS ?= 2
 
 .PHONY: check check-model check-four-state check-bench check-bench-top check-bench-tile
 .PHONY: check-flow check-early check-early-tile check-early-top
-check: check-model check-four-state check-bench check-flow check-early check-grade check-lp lockstep
+check: check-model check-four-state check-bench check-flow check-early check-grade check-lp check-compact lockstep
 
 check-model:
 	@mkdir -p $(CHECK_OUT)
@@ -28,8 +28,8 @@ check-bench-tile:
 	  --out $(CHECK_OUT)/kiosk_tile > $(CHECK_OUT)/kiosk_tile.log 2>&1 || { cat $(CHECK_OUT)/kiosk_tile.log; false; }
 	tail -1 $(CHECK_OUT)/kiosk_tile.log
 
-# the flow runs on the tile under work, release 2.1's
-CHECK_TILE ?= kiosk_tile_1100_lp
+# the flow runs on the tile under work, release 3.0's
+CHECK_TILE ?= kiosk_tile_compact
 check-flow: $(BUILD)/$(CHECK_TILE)/global_place.odb
 	$(MAKE) --no-print-directory ci-tile equivalence-tile CI_TILE=$(CHECK_TILE)
 
@@ -71,3 +71,12 @@ check-lp: lp-sources
 	  && signoff run signoff/kiosk_top_1100_lp.toml --only lock,design -j 1 --out $(CHECK_OUT)/kiosk_top_1100_lp; } \
 	  > $(CHECK_OUT)/lp.log 2>&1 || { cat $(CHECK_OUT)/lp.log; false; }
 	grep -h SIGNOFF $(CHECK_OUT)/lp.log
+
+# release 3.0's configurations: locked files and design
+.PHONY: check-compact
+check-compact: lp-sources
+	@mkdir -p $(CHECK_OUT)
+	{ signoff run signoff/kiosk_tile_compact.toml --only lock,design -j 1 --out $(CHECK_OUT)/kiosk_tile_compact \
+	  && signoff run signoff/kiosk_top_compact.toml --only lock,design -j 1 --out $(CHECK_OUT)/kiosk_top_compact; } \
+	  > $(CHECK_OUT)/compact.log 2>&1 || { cat $(CHECK_OUT)/compact.log; false; }
+	grep -h SIGNOFF $(CHECK_OUT)/compact.log

@@ -8,7 +8,7 @@ VIEW_MODES := func shift
 # A later release keeps the level names and is made again, from layouts and constraints of its own, into
 # a folder below VIEWS. Release 1.1 changes the top alone, so its tile views are release 1.0's.
 VIEW_RELEASE ?= 1.0
-LATER_VIEW_RELEASES ?= 1.1 2.0 2.1
+LATER_VIEW_RELEASES ?= 1.1 2.0 2.1 3.0
 kiosk_tile_VIEW_RESULTS ?= $(BUILD)/kiosk_tile
 kiosk_top_VIEW_RESULTS ?= $(BUILD)/kiosk_top
 kiosk_tile_VIEW_SETTINGS ?= kiosk_tile
@@ -46,7 +46,7 @@ one_corner = CORNER=$(2) LIB_FILES="$(call view_libs,$(2))" MACRO_LIBS="$(call c
 slow_and_fast = LIB_FILES="$(call view_libs,SS)" MACRO_LIBS="$(call corner_macro_libs,$(1),SS)" \
   FAST_LIB_FILES="$(call view_libs,FF)" FAST_MACRO_LIBS="$(call corner_macro_libs,$(1),FF)"
 
-.PHONY: views check-views views-1.1 views-2.0 views-2.1
+.PHONY: views check-views views-1.1 views-2.0 views-2.1 views-3.0
 views: $(VIEWS)/manifest.tsv $(if $(filter 1.0,$(VIEW_RELEASE)),$(addprefix views-,$(LATER_VIEW_RELEASES)))
 views-1.1:
 	$(MAKE) --no-print-directory views VIEW_RELEASE=1.1 VIEWS=$(VIEWS)/1.1 HANDOFF=$(HANDOFF)/1.1 \
@@ -65,6 +65,13 @@ views-2.1:
 	  kiosk_tile_VIEW_RESULTS=$(BUILD)/kiosk_tile_1100_lp kiosk_top_VIEW_RESULTS=$(BUILD)/kiosk_top_1100_lp \
 	  kiosk_tile_VIEW_SETTINGS=kiosk_tile_1100_lp kiosk_top_VIEW_SETTINGS=kiosk_top_1100_lp \
 	  kiosk_tile_VIEW_CONSTRAINTS=constraints/kiosk_tile_1100_lp kiosk_top_VIEW_CONSTRAINTS=constraints/kiosk_top_1100_lp \
+	  VIEW_LIBS=grade_libs VIEW_SC_LEFS="$(GRADE_LEFS)"
+# release 3.0: release 2.1 on the compact outline
+views-3.0:
+	$(MAKE) --no-print-directory views VIEW_RELEASE=3.0 VIEWS=$(VIEWS)/3.0 HANDOFF=$(HANDOFF)/3.0 \
+	  kiosk_tile_VIEW_RESULTS=$(BUILD)/kiosk_tile_compact kiosk_top_VIEW_RESULTS=$(BUILD)/kiosk_top_compact \
+	  kiosk_tile_VIEW_SETTINGS=kiosk_tile_compact kiosk_top_VIEW_SETTINGS=kiosk_top_compact \
+	  kiosk_tile_VIEW_CONSTRAINTS=constraints/kiosk_tile_compact kiosk_top_VIEW_CONSTRAINTS=constraints/kiosk_top_compact \
 	  VIEW_LIBS=grade_libs VIEW_SC_LEFS="$(GRADE_LEFS)"
 check-views: $(HANDOFF)/views.checked
 

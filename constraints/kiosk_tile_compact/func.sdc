@@ -1,0 +1,1 @@
+../kiosk_tile_1100/func.sdc

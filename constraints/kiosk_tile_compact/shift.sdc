@@ -1,0 +1,1 @@
+../kiosk_tile/shift.sdc

@@ -1,0 +1,1 @@
+../kiosk_top_1100/func.sdc

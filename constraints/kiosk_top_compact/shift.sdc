@@ -1,0 +1,1 @@
+../kiosk_top/shift.sdc

@@ -1,0 +1,88 @@
+{
+  "top": "kiosk_top",
+  "files": [
+    "build/eco21/src/rtl/common/kiosk_pkg.sv",
+    "build/eco21/src/rtl/common/kiosk_code_pkg.sv",
+    "build/eco21/src/rtl/common/kiosk_clock_gate.sv",
+    "build/eco21/src/rtl/tile/kiosk_rotator.sv",
+    "build/eco21/src/rtl/tile/kiosk_posterior_rf.sv",
+    "build/eco21/src/rtl/tile/kiosk_check_rf.sv",
+    "build/eco21/src/rtl/tile/kiosk_datapath.sv",
+    "build/eco21/src/rtl/tile/kiosk_metric.sv",
+    "build/eco21/src/rtl/tile/kiosk_tile_control.sv",
+    "build/eco21/src/rtl/tile/kiosk_tile.sv",
+    "build/eco21/src/rtl/top/kiosk_reset_sync.sv",
+    "build/eco21/src/rtl/top/kiosk_clock_div.sv",
+    "build/eco21/src/rtl/top/kiosk_llr_store.sv",
+    "build/eco21/src/rtl/top/kiosk_control.sv",
+    "build/eco21/src/rtl/top/kiosk_output.sv",
+    "build/eco21/src/rtl/top/kiosk_axil_regs.sv",
+    "build/eco21/src/rtl/top/kiosk_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "kiosk_tb",
+    "files": [
+      "build/eco21/src/tb/kiosk_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases",
+      "eco/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=3",
+      "+test=bf",
+      "+test=ms",
+      "+test=fail",
+      "+test=tiles",
+      "+test=config",
+      "+test=axi",
+      "+test=framing",
+      "+test=resets_core",
+      "+test=resets_axi",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/kiosk_model.py",
+  "macros": [
+    "kiosk_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/kiosk_top_compact.tcl",
+    "sdc": [
+      "constraints/kiosk_top_compact/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}
