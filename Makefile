@@ -346,5 +346,7 @@ include eco/layout.mk
 include grade.mk
 include lp.mk
 include compact.mk
+include flow/study/measure.mk
+include flow/study/over_tiles.mk
 include tests/lockstep/lockstep.mk
 include tests/power/power.mk
