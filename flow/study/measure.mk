@@ -14,7 +14,7 @@ measure_stages = floorplan pdn scan global_place detail_place cts $(filter vt_sw
   global_route route eco final
 measure_cell_lefs = $(or $($(measure_level)_SC_LEFS),$(SC_LEFS))
 
-.PHONY: measure measure-area measure-cells measure-spines measure-routing measure-routing-repeat
+.PHONY: measure measure-area measure-cells measure-spines measure-routing measure-routing-repeat measure-top-routing
 measure: measure-area measure-cells measure-spines measure-routing
 
 measure-area:
@@ -60,3 +60,33 @@ measure-routing-repeat:
 	$(call measure_route,$(STUDY_OUT)/tile_route_repeat)
 	python3 flow/study/route_table.py --log $(STUDY_OUT)/tile_route/route.log \
 	  --same-as $(STUDY_OUT)/tile_route_repeat/route.log
+
+# outlines of the block worked through the floorplan script, for tile utilizations and spine
+# densities: tile %, wires per um and the west strip's rounding
+STUDY_POINTS ?= 52,16,up 60,16,up 63,16,up 52,21.2,up 60,21.6,up 60,21.2,up 60,21.2,nearest
+.PHONY: study-outlines
+study-outlines:
+	@mkdir -p $(STUDY_OUT)
+	python3 flow/study/outlines.py --tile-netlist $(STUDY_TILE)/synth.v --top-netlist $(STUDY_TOP)/synth.v \
+	  --tile-settings flow/kiosk_tile.tcl --top-settings flow/kiosk_top.tcl --kit-lefs $(ASAP7)/lef \
+	  --reference 186280 $(addprefix --point ,$(STUDY_POINTS)) --out $(STUDY_OUT)/outlines.rst
+
+# signal pins of both levels by edge
+.PHONY: pin-table
+pin-table:
+	@mkdir -p $(STUDY_OUT)
+	python3 flow/study/pin_table.py --def $(STUDY_TOP)/final.def --out $(STUDY_OUT)/pins_top.rst
+	python3 flow/study/pin_table.py --def $(STUDY_TILE)/final.def --out $(STUDY_OUT)/pins_tile.rst
+
+# the top's congestion map from the open router on the stage's placement, as the tile's is made, after
+# a few rounds of its overflow repair
+STUDY_TOP_ROUNDS ?= 10
+measure-top-routing:
+	@mkdir -p $(STUDY_OUT)/top_route && rm -f $(STUDY_OUT)/top_congestion.png
+	LEVEL=$(notdir $(STUDY_TOP)) SC_LEFS="$(or $($(notdir $(STUDY_TOP))_SC_LEFS),$(SC_LEFS))" \
+	  MACRO_LEFS="$(STUDY_TILE)/kiosk_tile.lef" MAP_DEF=$(STUDY_TOP)/$(or $($(notdir $(STUDY_TOP))_ROUTE_FROM),cts).def \
+	  MAP_FILE=$(STUDY_OUT)/top_route/congestion_map.csv MAP_ROUNDS=$(STUDY_TOP_ROUNDS) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(STUDY_THREADS) -no_splash -exit flow/study/congestion_map.tcl \
+	  > $(STUDY_OUT)/top_route/map.log 2>&1 || { tail -20 $(STUDY_OUT)/top_route/map.log; false; }
+	$(PYTHON_EXE) flow/study/congestion_picture.py --map $(STUDY_OUT)/top_route/congestion_map.csv \
+	  --title "$(notdir $(STUDY_TOP)): global route usage, open router" --out $(STUDY_OUT)/top_congestion.png
