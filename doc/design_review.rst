@@ -333,3 +333,60 @@ names the test or run that covers it.
      - the 2.1 top's tree step read 13.9 ps and the routed top 29.2 ps of port skew at SS
        (release 2.0: 17.9 and 33.4 ps), insertion and skew by ``make clock-insertion``
        (``runs/10-power.rst``)
+
+Release 3.0: the compact block
+------------------------------
+
+The plan of release 3.0, release 2.1 on at most 88% of its die, was read against release 2.1's
+records, floorplan script, floorplan check, settings, power grids and configurations before any
+change. The findings below were fixed in the plan, and each row names the test or run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A draft outline aimed at 85% of release 2.1's die missed it once the floorplan script had
+       rounded the 60% tile to 88.128 x 87.480 um (158,404 um2 against 158,300 um2).
+     - high
+     - Every outline of the study is worked through the script's rounding with the strips at 58%,
+       the plan's point lies at least 1% under its goal, and the goal is 88% (163,900 um2).
+     - the study's outlines from ``flow/study/outlines.py`` (``runs/11-compact.rst``: the built
+       point 161,932 um2, 1.2% under), and the ``die_area_um2`` goal of
+       ``signoff/kiosk_top_compact.toml`` in the sign-off runs
+   * - C2
+     - A 60% tile places at about 70% and ends at about 75%, which breaks a floorplan check that
+       holds the start to 52% and the placed utilization to 70%, reading the base tile's settings.
+     - medium
+     - The compact levels' settings files carry their own start (60%), placed ceiling (72%) and
+       strip rounding, each with its reason, and the floorplan script and check read the files they
+       source. The release 3.0 figures are derived in the specification's own section for them.
+     - ``make check-floorplan-compact`` on both compact builds (tile 59.9% at the start, 70.7%
+       placed; strips 57.8%), and ``make check-floorplan-compact-fault``, in which the compact tile
+       fails release 2.1's settings on both figures
+   * - C3
+     - The tile's views come from the tile extracted alone and the top sees the tile as its
+       abstract, so a top wire over a tile is in no timing figure; where the abstract obstructs only
+       the tile's shapes, the top can route between them.
+     - medium
+     - The compact tile's abstract covers M1 to M5 over its outline. The top's wire inside the
+       tiles is measured by layer, and the tile is extracted once with the top's wires over its
+       most covered slot.
+     - ``make wire-over-tiles`` and ``make over-tile-timing`` on releases 2.1 and 3.0
+       (``runs/11-compact.rst``): 2.1's top has 2,649 um inside its tiles on M3 to M5, listed as a
+       weakness of release 2.1; 3.0's has none beyond pin access; the cost over the most covered
+       slot is 0.78 ps of setup in 2.1 and 0.46 ps in 3.0, with hold within 0.1 ps
+   * - C4
+     - Release 2.1's tiles had overflow at global route already, so a tile step judged against
+       zero overflow would be judged wrongly; the raw M4 and M6 pitch overstates a spine's room.
+     - minor
+     - The compact tile is judged against 2.1's tile at global route and routed, and the spine is
+       sized on the tracks that 2.1's spines used at their busiest cross-sections.
+     - ``make measure`` on both releases (``runs/11-compact.rst``: 2.1's tile 0 tracks of overflow
+       on its first route, 3.0's 3; spines 277 of 560 usable tracks in 2.1, 275 of 420 in 3.0)

@@ -12,8 +12,8 @@ Views
 ``make views`` builds the hand-off views of both levels from the routed layouts into ``build/views/``,
 reads each one back, and lists every file in ``manifest.tsv`` with its kind, level, corner or mode,
 release, size and SHA-256. ``LEVEL`` stands for ``kiosk_tile`` or ``kiosk_top``, and the views name
-no file outside the folder. The views of release 1.0 lie in ``build/views/``, those of release
-1.1 in ``build/views/1.1/`` and those of release 2.0 in ``build/views/2.0/``, each folder with its
+no file outside the folder. The views of release 1.0 lie in ``build/views/``, and those of releases
+1.1, 2.0, 2.1 and 3.0 in ``build/views/1.1/``, ``2.0/``, ``2.1/`` and ``3.0/``, each folder with its
 own manifest. Release 1.1 changes the top alone, so its tile views have the same bytes as release
 1.0's. Release 2.0 is built anew at both levels, and its sessions load the SLVT libraries too.
 
@@ -281,6 +281,52 @@ Clock      Flops    Insertion delay            Limit    Skew
 core_clk   117,090  447.1 to 530.3 ps          595 ps   83.2 ps
 axi_clk    182      512.0 to 513.7 ps          714 ps   1.7 ps
 ========== ======== ========================== ======== ======
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 on a smaller outline. It is a new outline for the chip, with a new
+abstract and new pin positions, and not a drop-in for release 2.1. The function (REVISION reads
+0x00000011), the clocks (0.909 ns and 1.818 ns), the port budgets, the limits on insertion delay and
+skew, the layers, the pin edges, every port and the order of the pins along each edge, and the scan
+chains are release 2.1's. What changes for chip integration:
+
+- Outline. 387.936 x 417.420 um (161,932 um2), against 408.240 x 456.300 um (186,280 um2), 86.9%
+  of release 2.1's area. Tiles of 88.128 x 87.480 um, spines of 25.92 um.
+- Pins. The same edges, layers and order at a shorter pitch, centred on each edge as before:
+
+  ===== ===== ===== ================= ======== ============
+  Edge  Pins  Layer Span (um)         Pitch    ``clk`` at
+  ===== ===== ===== ================= ======== ============
+  West  391   M4    21.516 to 395.916 0.960 um 208.716 um
+  North 282   M5    24.780 to 361.980 1.200 um
+  South 21    M5    19.740 to 368.220 17.424 um
+  East  0
+  ===== ===== ===== ================= ======== ============
+
+  Positions run from the south end of the west edge and from the west end of the north and south
+  edges. ``VDD`` and ``VSS`` are pins on the M9 straps of the block's mesh, as before.
+- Abstract. The tile's abstract now obstructs M1 to M5 over its whole outline, so the top has no
+  wire inside a tile below M6. The block's own abstract is new (``kiosk_top.lef``).
+- Power and current. 46.48 mW at TT on the workload (release 2.1: 46.76 mW), 66.4 mA from the 0.7 V
+  supply on average over the workload, each tile counted at tile 0's run (2.647 mW). The static drop
+  is 0.853% in the top (0.677% in release 2.1) and 0.183% in the tile (0.193%), within 2.0% and
+  1.0%. The top's worst point is now a clock buffer in the west strip (8.0, 234.6 um), fed over 18
+  M9 pin shapes a rail instead of 19.
+- Views. The release 3.0 views of both levels lie in ``build/views/3.0/``, with the release column
+  of their manifest reading 3.0; the views of earlier releases keep their bytes.
+
+From the ``clk`` pin, at SS with extracted parasitics of both levels:
+
+========== ======== ========================== ======== ======
+Clock      Flops    Insertion delay            Limit    Skew
+========== ======== ========================== ======== ======
+core_clk   117,090  387.0 to 484.7 ps          595 ps   97.7 ps
+axi_clk    182      482.7 to 485.2 ps          714 ps   2.5 ps
+========== ======== ========================== ======== ======
+
+The core clock's skew is 2.3 ps inside its limit, against 16.8 ps in release 2.1: the tiles' clock
+pins spread over 34.6 ps (20 ps in release 2.1) and each tile's own registers over 63 ps (49 ps).
 
 Figures
 -------

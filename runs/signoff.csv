@@ -38,6 +38,19 @@ kiosk_tile_1100_lp,setup_slack_ns,0.013165
 kiosk_tile_1100_lp,synth_cells,27452
 kiosk_tile_1100_lp,timed_endpoints,28662
 kiosk_tile_1100_lp,wire_length_um,208406
+kiosk_tile_compact,bench_max_latency_cycles,303
+kiosk_tile_compact,cell_area_um2,5531.94
+kiosk_tile_compact,core_area_um2,7334.79
+kiosk_tile_compact,die_area_um2,7709.44
+kiosk_tile_compact,excepted_endpoints,0
+kiosk_tile_compact,exceptions,2
+kiosk_tile_compact,hold_slack_ns,0.009386
+kiosk_tile_compact,period_ns,0.909
+kiosk_tile_compact,power_mw,2.64701
+kiosk_tile_compact,setup_slack_ns,0.023232
+kiosk_tile_compact,synth_cells,27452
+kiosk_tile_compact,timed_endpoints,28662
+kiosk_tile_compact,wire_length_um,199766
 kiosk_top,bench_max_latency_cycles,303
 kiosk_top,cell_area_um2,4830.31
 kiosk_top,core_area_um2,182564
@@ -80,6 +93,20 @@ kiosk_top_1100_lp,setup_slack_ns,0.018791
 kiosk_top_1100_lp,synth_cells,10339
 kiosk_top_1100_lp,timed_endpoints,26224
 kiosk_top_1100_lp,wire_length_um,884863
+kiosk_top_compact,bench_max_latency_cycles,303
+kiosk_top_compact,cell_area_um2,3818.97
+kiosk_top_compact,core_area_um2,158472
+kiosk_top_compact,die_area_um2,161932
+kiosk_top_compact,excepted_endpoints,8
+kiosk_top_compact,exceptions,6
+kiosk_top_compact,hold_slack_ns,0.00956
+kiosk_top_compact,max_delays_ns,0.5
+kiosk_top_compact,period_ns,0.909
+kiosk_top_compact,power_mw,46.4816
+kiosk_top_compact,setup_slack_ns,0.013019
+kiosk_top_compact,synth_cells,10339
+kiosk_top_compact,timed_endpoints,26224
+kiosk_top_compact,wire_length_um,841065
 kiosk_top_eco,bench_max_latency_cycles,303
 kiosk_top_eco,cell_area_um2,4830.31
 kiosk_top_eco,core_area_um2,182564

@@ -92,12 +92,22 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 80  tile     2.1, make signoff, clean       sign-off      \+13.2  0      9.8   ..        0     5524    33917
 81  top      2.1, make signoff, clean       sign-off      \+18.8  0      8.4   ..        0     4459    28123
 82  top      2.1, survivor bench, mutants   bench         ..      ..     ..    ..        ..    ..      ..
+83  tile     3.0, start at 60%              global route  \+13.8  0      10.2  3         ..    5497    33479
+84  tile     3.0, start at 60%              final         \+19.8  0      9.9   ..        0     5530    33939
+85  top      3.0, over run 84               clock tree    ..      ..     ..    ..        ..    ..      ..
+86  top      3.0, chains from 300 um        global route  -37.8   -462   10.3  2         ..    3747    26233
+87  top      3.0, chains from 300 um        final         \+22.8  0      15.2  ..        0     3814    27087
+88  tile     3.0, sign-off --record         sign-off      \+23.2  0      9.4   ..        0     5532    33976
+89  tile     3.0, broadcast gate 1 buffer   final         \+18.3  0      10.2  ..        0     5493    33592
+90  top      3.0, over run 89               final         \+10.7  0      13.8  ..        0     4476    30034
+91  top      3.0, sign-off --record         sign-off      \+13.0  0      9.6   ..        0     3819    27207
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
 ``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 17 in
 ``03-back-end.rst``, runs 18 to 35 in ``05-full-pass.rst``, runs 36 to 46 in ``06-spares-and-closure.rst``, runs 47 and 48 in
-``07-release.rst``, runs 49 to 51 in ``08-eco.rst``, runs 52 to 65 in ``09-grade.rst``, runs 66 on in ``10-power.rst``. From run 52
+``07-release.rst``, runs 49 to 51 in ``08-eco.rst``, runs 52 to 65 in ``09-grade.rst``, runs 66 to 82 in ``10-power.rst``, runs 83 on in
+``11-compact.rst``. Run 85 stopped at its own spread check (30.0 ps over 24 ps). From run 52
 the period is the grade's, 0.909 ns. Sign-off hold is the worst over the corners
 (FF); DRC is the router's count, and the sign-off deck's count in rows 11 and 24 on. Run 18 was also
 routed to see its cost (setup +10.9 ps, 34,543 cells) and then replaced by run 19.

@@ -276,8 +276,8 @@ comes from the floorplan check of the same layout.
 | `tb/` | self-checking top-level testbench and models of the instantiated kit cells |
 | `tests/` | the model's self-checks, the generated vectors in `tests/cases/`, scan and halt benches, the lockstep comparison and the tiles' phase counter |
 | `eco/` | release 1.1: the RTL and bench patch, its vectors and their generators, and the ECO's scripts; release 2.1's RTL patch |
-| `constraints/` | SDC by level and mode (`func`, `shift`), the grade's in `*_1100/` |
-| `flow/` | stage scripts and settings by stage, floorplan and check scripts; the grade's settings in `*_1100.tcl` and its threshold swaps, release 2.1's in `*_1100_lp.tcl` |
+| `constraints/` | SDC by level and mode (`func`, `shift`), the grade's in `*_1100/`; later releases link to them |
+| `flow/` | stage scripts and settings by stage, floorplan and check scripts; the grade's settings in `*_1100.tcl` and its threshold swaps, release 2.1's in `*_1100_lp.tcl`, release 3.0's in `*_compact.tcl`; the floorplan study's measurements in `flow/study/` |
 | `tools/` | the tool commands, the synthesis script and the tools' versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits, the pending list, the earlier releases' recorded MD5 sums and the power table scripts |
 | `runs/` | the run table and a record of each run that decided something |
@@ -289,27 +289,34 @@ The test command, which CI runs on every landing:
     make check
 
 It runs the model's self-checks, the bench and its mutants through the sign-off command, the
-patched bench of release 1.1, the lock and design checks of the grade's and release 2.1's
-configurations, the lockstep comparison of release 2.0's and 2.1's code (`make lockstep`), release
-2.1's tile through global placement with its constraint, supply, floorplan and equivalence checks,
-and the early sign-off of both levels. `make tile top` builds both levels, and
+patched bench of release 1.1, the lock and design checks of the grade's, release 2.1's and release
+3.0's configurations, the lockstep comparison of release 2.0's and 2.1's code (`make lockstep`),
+release 3.0's tile through global placement with its constraint, supply, floorplan and equivalence
+checks, and the early sign-off of both levels. `make tile top` builds both levels, and
 a stage is rebuilt only when the content of its inputs changes. `make all` builds both levels
 to GDS, `make eco-layout` builds release 1.1's ECO on the release 1.0 top, `make grade` builds
-both levels of the 1,100 MHz grade (`grade.mk`). `make signoff` rebuilds releases 1.0, 1.1 and 2.0
+both levels of the 1,100 MHz grade (`grade.mk`). `make signoff` rebuilds releases 1.0, 1.1, 2.0 and 2.1
 and compares each one's final DEF and GDS with the MD5 sums recorded in `signoff/bytes`
-(`make release-bytes`; `make release-bytes-fault` shows it failing on one changed byte), then
-builds release 2.1 and runs the sign-off command on its tile and top with the project's own checks
-across the hierarchy (clock insertion, flat timing, SLVT share, scan shift, halt latency and the
-lockstep comparison). `make signoff-1.0`, `signoff-1.1` and `signoff-2.0` sign off an earlier
-release again, with its own checks (`signoff-1.1` reads the tile run that `signoff-1.0` writes;
+(`make release-bytes` and `release-bytes-2.1`; `make release-bytes-fault` shows it failing on one
+changed byte), then builds release 3.0 and runs the sign-off command on its tile and top with the
+project's own checks across the hierarchy (clock insertion, flat timing, SLVT share, scan shift,
+halt latency and the floorplan check of both compact levels). `make signoff-1.0`, `signoff-1.1`,
+`signoff-2.0` and `signoff-2.1` sign off an earlier release again (`signoff-2.1` with the lockstep
+comparison), with its own checks (`signoff-1.1` reads the tile run that `signoff-1.0` writes;
 `signoff-grade` is `signoff-2.0`). `make equivalence-top`, `equivalence-eco` and `equivalence-grade`
 check the final netlists against their RTL. `THREADS` (8 by default, as every recorded layout was built) pins the layout's
 threads, so a plain `make all` repeats the recorded bytes; `SIGNOFF_JOBS` gives the sign-off runs
 more jobs, and `SIGNOFF_FLAGS=--release` applies the release bars. `make views` writes the
-hand-off views of release 1.0 into `build/views`, and those of releases 1.1, 2.0 and 2.1 into
-`build/views/1.1`, `build/views/2.0` and `build/views/2.1` (`doc/integration.rst`), and `make
-layout-picture`, `layout-picture-2.0` and `layout-picture-2.1` draw the floorplan pictures into
-`build/`. For release 2.1, `make lp` builds both levels (`lp.mk`), `make lockstep-fault` shows the
+hand-off views of release 1.0 into `build/views`, and those of releases 1.1, 2.0, 2.1 and 3.0 into
+`build/views/1.1`, `2.0`, `2.1` and `3.0` (`doc/integration.rst`), and `make layout-picture`,
+`layout-picture-2.0`, `layout-picture-2.1` and `layout-picture-3.0` draw the floorplan pictures
+into `build/`. For release 3.0, `make compact` builds both levels (`compact.mk`), `make
+check-floorplan-compact` holds them to their own floorplan settings and
+`check-floorplan-compact-fault` shows the tile failing release 2.1's, `make measure`,
+`study-outlines`, `pin-table`, `wire-over-tiles` and `over-tile-timing` give the floorplan study's
+measurements of a release's layouts (`flow/study`, release 2.1's by default; `STUDY_TILE`,
+`STUDY_TOP`, `STUDY_OUT` and the `OVER_` variables name another), and `make power-table-3.0`
+groups its power. For release 2.1, `make lp` builds both levels (`lp.mk`), `make lockstep-fault` shows the
 lockstep comparison failing on a late gate, `make power-table-2.0` and `power-table-2.1` group each
 level's power from its sign-off run by group, unit and register class, `make clock-groups` gives
 the clock arrival of the tile's pin register groups, `make tile-mean-2.0` and `tile-mean-2.1`
