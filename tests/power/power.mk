@@ -6,7 +6,7 @@
 PHASES_OUT := $(BUILD)/phases
 MEASURE_OUT := $(BUILD)/measure
 
-.PHONY: tile-phases tile-mean-2.0 tile-mean-2.1
+.PHONY: tile-phases tile-mean-2.0 tile-mean-2.1 tile-mean-3.0
 tile-phases: $(PHASES_OUT)/workload.log
 $(PHASES_OUT)/workload.log: $(LP_SRC)/patched designs/kiosk_top_1100_lp.json tests/power/tile_phases.sv
 	mkdir -p $(PHASES_OUT)
@@ -31,6 +31,9 @@ tile-mean-2.0: $(PHASES_OUT)/workload.log $(MEASURE_OUT)/kiosk_tile_1100_min_sum
 tile-mean-2.1: $(PHASES_OUT)/workload.log $(MEASURE_OUT)/kiosk_tile_1100_lp_min_sum/report.json \
     $(MEASURE_OUT)/kiosk_tile_1100_lp_not_chosen/report.json
 	$(call tile_mean,kiosk_tile_1100_lp)
+tile-mean-3.0: $(PHASES_OUT)/workload.log $(MEASURE_OUT)/kiosk_tile_compact_min_sum/report.json \
+    $(MEASURE_OUT)/kiosk_tile_compact_not_chosen/report.json
+	$(call tile_mean,kiosk_tile_compact)
 
 # Each tile's own activity: sixteen power runs of the command, on configurations that differ from the
 # tile's only in the bench's named instance (tests/power/tile_configs.py writes them under the build
