@@ -321,6 +321,12 @@ folders of the build, each a copy of the vectors with ``survivors.hex`` replaced
   from 0 and from 1, and random with seed 5). Records 7 and 8 were therefore not reached in
   the simulator, and the claim that they catch the remaining sums rests on the model.
 
+Release 3.0 is built from release 2.1's patched sources, so its configurations draw the same
+mutants. The compact tile's draw (run 88) catches 28 of 30 over all modules and 19 of 20 control
+mutants, with 10, 19 and 97 surviving as in release 2.1. The compact top's, with the survivor
+bench, catches 29 of 30 and 18 of 20 (run 91), with 25, 96 and 106 surviving; at a release, without
+the survivor bench, it counts 27 of 30 and 17 of 20 (run 93).
+
 Survivors 10, 19, 91 and 97 were each written into a copy of the tile's RTL, synthesized, and
 compared with the released RTL by the equivalence check in the form that ``make equivalence-tile``
 uses, with the tile's inputs free and ``scan_en`` held at 0. The budget was 15 minutes, and the same

@@ -239,3 +239,123 @@ top's M7 straps are left out. On 2.1's mirrored slot ``g_tile[4]`` the setup cos
 
 Release 2.1's routing inside its tiles on M3 to M5 is listed as a weakness of that release in
 ``signoff/pending`` and the README. Its measured cost is within the tile's margins.
+
+Sign-off (runs 88, 91, 92 and 93)
+---------------------------------
+
+The compact tile and top, signed off whole with ``--record`` (runs 88 and 91, 31 and 63 minutes):
+
+    SIGNOFF PASS kiosk_tile_compact: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+    SIGNOFF PASS kiosk_top_compact: 31 passed; not applicable: antenna, rebuilt, record
+
+The top's goals read ``die_area_um2`` 161,932.2 (at most 163,900), ``power_mw`` 46.482 (at most
+49.97) and ``period_ns`` 0.909, and the tile's ``die_area_um2`` 7,709.4 (at most 7,709.5). The
+frozen check found the ports and their order along each edge unchanged from release 2.1's DEFs at
+both levels. ``runs/signoff.csv`` takes their figures.
+
+The release runs, at commit ``03c7fea`` in the working build of runs 88 and 91
+(``make signoff-3.0 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``, with ``make own-checks-3.0`` beside
+it; the layouts were not rebuilt): run 92 (tile) and run 93 (top)::
+
+    SIGNOFF PASS kiosk_tile_compact: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS kiosk_top_compact: 32 passed; not applicable: antenna, rebuilt
+    release 3.0: sign-off passed
+
+with the top's goals ``die_area_um2`` 161,932.2, ``power_mw`` 46.482, ``period_ns`` 0.909 and the
+latency 303 cycles, the ports and their order unchanged from release 2.1's DEFs at both levels, and
+every figure within 2% of the recording runs (equal in fact). It exited 0 after 5,891 s, beside a
+DRC draw of the top, the tile's window power runs and a CI run of the same tree. The mutant draws,
+without the survivor bench at a release: tile 28 of 30 and 19 of 20, top 27 of 30 and 17 of 20,
+with 4, 12, 25, 96, 106 and 109 surviving as in release 2.1 (``doc/verification.rst``).
+
+Own checks of release 3.0 in that run (``make own-checks-3.0``, each printing the builds it read):
+
+- clock insertion from the ``clk`` pin at SS, both levels extracted: core clock 387.0 to 484.7 ps
+  over 117,090 flops (limit 595 ps), skew 97.7 ps (limit 100 ps; 83.2 ps in release 2.1); AXI
+  clock 482.7 to 485.2 ps over 182 flops (714 ps), skew 2.5 ps.
+- flat timing, both netlists with their parasitics: func at SS setup +18.1 ps, hold +29.9 ps; func
+  at FF setup +211.4 ps, hold +10.4 ps; shift at SS setup +363.9 ps; shift at FF hold +10.4 ps
+  (release 2.1: +10.4 ps setup, +10.2 ps hold).
+- SLVT share: tile 2,034 of 33,976 cells (6.0%), top 320 of 27,207 (1.2%), limit 25%.
+- scan shift through every chain on the final netlists: 10 of 10.
+- halt latency: at most 3 cycles, every tile.
+- floorplan check of both compact levels against their own settings: tile 59.9% at the start and
+  70.7% placed (72% ceiling), strips 57.8% at the start; pins, orientations, layers and chains met.
+
+Two extra DRC draws of each 3.0 level, each with its own ``--out``
+(``signoff run signoff/kiosk_LEVEL_compact.toml --only drc --seed N``), on the bytes of the
+release runs: the tile passed with ``--seed 2`` (686 s) and ``--seed 3`` (698 s), and the top with
+``--seed 2`` (6,939 s, beside the release runs). The top's ``--seed 3`` draw was still running
+when this record was written.
+
+``make views`` wrote the 3.0 views of both levels into ``build/views/3.0`` and read them back, and
+the manifests of releases 1.0, 1.1, 2.0 and 2.1 were byte-for-byte the same before and after it.
+Before that, ``make release-bytes release-bytes-2.1`` rebuilt what the changed floorplan script
+touched in the working build of releases 1.0 to 2.1 (their floorplan stages, whose databases came
+out the same so that no later layout stage ran, and the GDS merges and tile views, which make
+dates by file time) and found all fourteen final DEF and GDS files equal to their recorded sums. ``make signoff`` from
+a clean checkout of the release was not run in this session.
+
+Power and the tiles' mean
+-------------------------
+
+``make power-table-3.0`` groups the release runs' power. The tile draws 2.647 mW (2.1: 2.653 mW) and
+the top's own cells 4.129 mW (4.306 mW), for 46.48 mW at TT on the workload. Every group of the
+tile is within 0.02 mW of release 2.1's; the repair buffers fell from 0.265 to 0.250 mW. In the top
+the tree above its gates fell from 1.450 to 1.361 mW and the repair buffers from 0.533 to
+0.411 mW with the shorter spines, while the clock pins of its ungated registers stay at
+1.734 mW (1.750 mW). ``make tile-mean-3.0`` estimates the sixteen tiles' mean from each tile's
+phases and two window power runs of the compact tile (``signoff/measure/kiosk_tile_compact_*``):
+2.428 mW against tile 0's 2.647 mW, -3.50 mW over the block (release 2.1's estimate: 2.432 mW). The
+sixteen own-activity runs that release 2.1 has were not made for release 3.0.
+
+Before and after
+----------------
+
+Release 2.1 is runs 78 and 79 with ``make own-checks-2.1``; release 3.0 is runs 92 and 93 with the
+own checks above. SS is 0.63 V, 100 C; power at TT.
+
+==========================================  =====================  =====================
+Figure                                      2.1                    3.0
+==========================================  =====================  =====================
+die area, top, um2                          186,280                161,932
+die area, tile, um2                         8,667                  7,709
+tile outline, um                            93.312 x 92.880        88.128 x 87.480
+tile pitch, columns / rows, um              97.632 / 127.44, 97.2  92.448 / 113.4, 91.8
+spine width, um                             34.56                  25.92
+west strip, um                              6.912                  7.344
+tile utilization, start / end               53.1% / 66.8%          59.9% / 75.4%
+top strips at the start                     56.0%                  57.8%
+power, top, mW                              46.76                  46.48
+power, tile (tile 0's run), mW              2.653                  2.647
+power, top's own cells, mW                  4.306                  4.129
+tiles' mean from their phases, mW           2.432                  2.428
+clock network / sequential / combinational  0.748 / 0.849 / 1.056  0.751 / 0.857 / 1.039
+  of the tile, mW
+workload energy, top, nJ                    231.4                  230.1
+setup at SS, tile / top / flat, ps          +13.2 / +18.8 / +10.4  +23.2 / +13.0 / +18.1
+hold at FF, tile / top / flat, ps           +9.8 / +8.4 / +10.2    +9.4 / +9.6 / +10.4
+top wires over a tile, setup / hold, ps     -0.78 / -0.09          -0.46 / +0.01
+port skew at the top, ps                    29.2                   29.0
+tile clock latency / skew / port skew, ps   203.7 / 48.7 / 32.0    211.2 / 62.5 / 43.5
+insertion, core, ps                         447.1 to 530.3         387.0 to 484.7
+skew across the block, ps                   83.2                   97.7
+SLVT share, tile / top                      5.8% / 2.5%            6.0% / 1.2%
+IR drop, tile / top                         0.193% / 0.677%        0.183% / 0.853%
+cells, tile / top                           33,917 / 28,123        33,976 / 27,207
+cell area, tile / top, um2                  5,524 / 4,459          5,532 / 3,819
+wire, tile / top, mm                        208 / 885              200 / 841
+latency, cycles                             303                    303
+halt latency, cycles                        3                      3
+mutants, tile                               93.3% / 95%            93.3% / 95%
+mutants, top                                90% / 85%              90% / 85%
+coverage, top, lines / branches             99.2% / 98.2%          99.2% / 98.2%
+DRC, LVS                                    pass                   pass
+==========================================  =====================  =====================
+
+The die shrank by 13.1%, the tiles by 11.0% each and the spines by a quarter. The tile kept its
+timing at 75% utilization, with 8.1% more hold buffers. The top lost 5.8 ps of setup but needed
+640 um2 fewer cells, and its static drop rose by a quarter, to 0.853% of the 2.0% it may take. The
+skew across the block rose by 14.5 ps, to 2.3 ps inside its limit, because the compact tile's
+broadcast registers stand further after its mean and the top's tree spreads the tiles' clock pins
+wider.

@@ -101,6 +101,8 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 89  tile     3.0, broadcast gate 1 buffer   final         \+18.3  0      10.2  ..        0     5493    33592
 90  top      3.0, over run 89               final         \+10.7  0      13.8  ..        0     4476    30034
 91  top      3.0, sign-off --record         sign-off      \+13.0  0      9.6   ..        0     3819    27207
+92  tile     3.0, release                   sign-off      \+23.2  0      9.4   ..        0     5532    33976
+93  top      3.0, release                   sign-off      \+13.0  0      9.6   ..        0     3819    27207
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in

@@ -7,7 +7,8 @@ decode each codeword at once, each under its own code automorphism and schedule,
 bit-flipping iterations and, for the four best tiles, up to 4 layered offset min-sum iterations.
 A control top (`kiosk_top`) holds the double-buffered LLR store, the halt and selection control,
 the output unpermute and an AXI4-Lite register bank. The block is built on ASAP7 at 1.0 GHz, and
-its release 2.0 grade at 1,100 MHz, whose power release 2.1 brings back within release 1.1's.
+its release 2.0 grade at 1,100 MHz, whose power release 2.1 brings back within release 1.1's, and
+which release 3.0 puts on 87% of release 2.1's die.
 
 ![Placed cells of the top by unit: the 4 x 4 tile array with outlines, the two spines between rows 0 and 1 and rows 2 and 3, the west strip and the north strip](doc/layout.png)
 
@@ -21,24 +22,42 @@ It is made by `make layout-picture` (`doc/layout_picture.py`) from the release l
 
 The newest release comes first below, each with its own figures. Closed: release 1.0 (both levels
 with ECO spare cells), release 1.1 (a metal-only ECO of the top), release 2.0 (the 1,100 MHz grade
-of both levels) and release 2.1 (the grade with its power brought back to 49.97 mW at most), each
-signed off by the sign-off command with its release bars and with the project's own checks within
-their limits; `signoff/pending` is empty. The release 1.0 RTL was frozen at commit `8c5feab`; the
-1.1 change lives in `eco/kiosk_1.1.patch` and the 2.1 change in `eco/kiosk_2.1.patch`. Open:
+of both levels), release 2.1 (the grade with its power brought back to 49.97 mW at most) and
+release 3.0 (release 2.1 on a die of 161,932 um2, at most 163,900 um2), each signed off by the
+sign-off command with its release bars and with the project's own checks within their limits.
+The release 1.0 RTL was frozen at commit `8c5feab`; the 1.1 change lives in `eco/kiosk_1.1.patch`
+and the 2.1 change in `eco/kiosk_2.1.patch`, which release 3.0 builds on unchanged. Open:
 
+- `make signoff` from a clean checkout of release 3.0 has not been run yet. In the working build,
+  releases 1.0, 1.1, 2.0 and 2.1 were rebuilt after the floorplan script changed and all fourteen
+  final DEF and GDS files matched their recorded sums (`make release-bytes release-bytes-2.1`).
+  Release 3.0's DEF and GDS sums are not recorded yet.
+- Release 3.0's core clock skew across the block is 97.7 ps, 2.3 ps inside its 100 ps limit
+  (release 2.1: 83.2 ps). A trial that moved the tile's broadcast registers earlier made it
+  100.7 ps (`runs/11-compact.rst`).
+- Release 2.1's tile abstract obstructs only the tile's own shapes on M3 to M5, and its top routes
+  2,649 um of wire inside the tiles there, up to 32 um deep. The tile extracted with the top's
+  wires over its most covered slot loses 0.78 ps of setup and 0.09 ps of hold, within its margins.
+  This stands in `signoff/pending` as a weakness of release 2.1; release 3.0's abstract covers M1
+  to M5, and its own cost is 0.46 ps of setup. The extraction counts the top's wires as quiet
+  ground, so crosstalk is not measured.
 - The sign-off command counts every tile at tile 0's power, 2.653 mW. Sixteen power runs of the
   command, one on each tile's own activity (`make tile-power-2.1`), give a mean of 2.404 mW, so the
   block's own figure on the workload is about 4.0 mW below the signed-off 46.76 mW. Release 2.0's
-  mean is only estimated from phases (2.970 mW).
+  mean is only estimated from phases (2.970 mW). Release 3.0 counts every tile at its tile 0's
+  2.647 mW; its phase estimate is 2.428 mW (`make tile-mean-3.0`), and the sixteen own-activity
+  runs were not made for it.
 - The 2.1 tile's equivalence with release 2.0's at its outputs, registers unmatched, is
   inconclusive in the equivalence tool (`tools/excerpts.rst`); the lockstep simulation of every
   locked bench run (0 differences) stands in its place.
-- Thin margins: hold at FF is +7.2 ps in the 2.0 tile, +8.7 ps in the 1.0 tile and +8.4 ps in the
-  2.1 top, beyond the 8 ps of uncertainty already taken; the 2.1 tile has +13.2 ps of setup at SS
-  and flat timing of release 2.1 +10.4 ps.
+- Thin margins: hold at FF is +7.2 ps in the 2.0 tile, +8.7 ps in the 1.0 tile, +8.4 ps in the
+  2.1 top and +9.4 ps in the 3.0 tile, beyond the 8 ps of uncertainty already taken; the 2.1 tile
+  has +13.2 ps of setup at SS, flat timing of release 2.1 +10.4 ps and the 3.0 top +13.0 ps.
 - The DRC deck judges a sample of windows at each run. Extra draws (`--seed 2` and `--seed 3`)
   passed on the tile four more times and the 1.0 top twice before release 1.0, on the ECO twice,
-  on each 2.0 level twice, and on each 2.1 level twice (`runs/10-power.rst`), all passed.
+  on each 2.0 level twice, on each 2.1 level twice (`runs/10-power.rst`), on the 3.0 tile twice and
+  on the 3.0 top once (`runs/11-compact.rst`), all passed; the 3.0 top's second draw was still
+  running at this commit.
 - The mutant survivors of each draw are listed, with the reason each is not seen, in
   `doc/verification.rst`. Four tile survivors remain argued, without a proof.
 - Three survivors of the 2.1 top's default draw (mutants 4, 12 and 109, new with the patched
@@ -50,7 +69,83 @@ their limits; `signoff/pending` is empty. The release 1.0 RTL was frozen at comm
 - CI took 956 s (16 minutes) on a clean checkout of commit `4bee9d1` with an empty HOME and
   nothing else running, within its aim of 20 minutes; on a clean checkout of the release 2.1
   documentation commit `513d8a8`, beside a DRC run, it passed in 1,023 s, and on a clean checkout
-of `4b6ff8e` (with the survivor bench), on a quiet machine, in 971 s.
+  of `4b6ff8e` (with the survivor bench), on a quiet machine, in 971 s. With release 3.0's checks
+  and the compact tile in place of 2.1's, it passed on a clean checkout of `6d21726` in 1,270 s,
+  beside the top's release sign-off, a DRC draw and a power run; its time on a quiet machine is
+  not measured yet.
+
+## Release 3.0
+
+Release 3.0 is commit `03c7fea`. It is release 2.1 on a smaller outline: 387.936 x 417.420 um,
+161,932 um2, 86.9% of release 2.1's die, against a goal of at most 163,900 um2 (88%), with the same
+function (REVISION reads 0x00000011), RTL, clocks (0.909 ns and 1.818 ns), ports and pin order, at
+46.48 mW (`runs/11-compact.rst`). The tile starts at 60% of its core instead of 52% and the
+spines are 25.92 um instead of 34.56 um, sized on the tracks that release 2.1's spines used; the
+tile's abstract now covers M1 to M5. The first outline of the plan met the goal, so the cell area
+recovery lever was not needed. For chip integration (`doc/integration.rst`, Release 3.0):
+
+- Outline and pins: a new outline, abstract and pin positions, not a drop-in. Every port stays on
+  its edge and layer in the same order, at a pitch of 0.960 um on the west edge (1.008 um in 2.1)
+  and 1.200 um on the north edge (1.296 um); the clock pin is at 208.716 um up the west edge.
+- Power at TT on the workload: 46.48 mW (2.1: 46.76 mW), 66.4 mA at 0.7 V; static drop
+  0.853% in the top and 0.183% in the tile.
+- Clocks: insertion 387.0 to 484.7 ps, skew 97.7 ps, within 595 and 100 ps but 2.3 ps from the
+  skew limit.
+- Views: every view of both levels is new, in `build/views/3.0` (`make views`); the earlier
+  releases' views keep their bytes.
+
+The levels are built by `compact.mk` into `build/kiosk_tile_compact` and `build/kiosk_top_compact`
+from the 2.1 patched sources, and signed off by `signoff/kiosk_tile_compact.toml` and
+`signoff/kiosk_top_compact.toml`. At that commit, in the working build of the recording runs 88
+and 91, `make signoff-3.0 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` ran the sign-off command with its
+release bars on both compact levels, with the project's own checks beside them (runs 92 and 93,
+5,891 s), exit 0:
+
+    SIGNOFF PASS kiosk_tile_compact: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS kiosk_top_compact: 32 passed; not applicable: antenna, rebuilt
+
+The top's goals read `die_area_um2` 161,932.2 (at most 163,900) and `power_mw` 46.482 (at most
+49.97), the tile's `die_area_um2` 7,709.4 (at most 7,709.5), and the frozen check found every port
+and the pin order along each edge unchanged from release 2.1's DEFs. `make signoff` from a clean
+checkout of this commit has not been run yet.
+
+![Placed cells of the 3.0 top by unit, drawn as the release 1.0 picture](doc/layout_3.0.png)
+
+The tile's global-route congestion map (open router on the placed tile, `make measure`) is
+`doc/congestion_tile_3.0.png`, beside release 2.1's `doc/congestion_tile_2.1.png`. The top's
+(`doc/congestion_top_3.0.png`, `make measure-top-routing`) is the open router's after ten rounds of
+its overflow repair: it draws the tiles as full, because their abstract takes M1 to M5, and the
+spines at 50 to 80%.
+
+The figures of release 3.0 (runs 92 and 93, the release runs, with the own checks of the same run;
+the recording runs 88 and 91 gave the same) beside release 2.1's (runs 78 and 79).
+
+| Target | Limit | 2.1 | 3.0 |
+|---|---|---|---|
+| Die area of the top | 163,900 um2 (88% of 2.1) | 186,280 um2 (408.240 x 456.300 um) | 161,932 um2 (387.936 x 417.420 um), 86.9% |
+| Tile outline, spine width | study's choice | 93.312 x 92.880 um, 34.56 um | 88.128 x 87.480 um (7,709 um2), 25.92 um |
+| Utilization, start and end | 52% tile (3.0: 60%), 58% strips | tile 53.1% to 66.8%, strips 56.0% | tile 59.9% to 75.4%, strips 57.8% |
+| Power at TT, workload | 49.97 mW | 46.76 mW (tile 2.653 mW) | 46.48 mW (tile 2.647 mW) |
+| Workload energy | 247.1 nJ | 231.4 nJ | 230.1 nJ |
+| Tiles' mean from their phases | none | 2.432 mW (sixteen runs: 2.404 mW) | 2.428 mW |
+| Core clock, setup at SS | 0.909 ns, 5% OCV, 30 ps | tile +13.2 ps, top +18.8 ps, flat +10.4 ps | tile +23.2 ps, top +13.0 ps, flat +18.1 ps |
+| Hold, worst corner (FF) | 8 ps uncertainty | tile +9.8 ps, top +8.4 ps, flat +10.2 ps | tile +9.4 ps, top +9.6 ps, flat +10.4 ps |
+| Top's wires over a tile, cost | within the tile's margins | setup 0.78 ps, hold 0.09 ps | setup 0.46 ps, hold none |
+| Scan shift, 100 MHz | met | top +0.38 ns | top +0.37 ns |
+| Port skew at the top | 45.4 ps | 29.2 ps | 29.0 ps |
+| Clock insertion, core / AXI | 595 / 714 ps | 530.3 / 513.7 ps | 484.7 / 485.2 ps |
+| Skew across the block | 100 ps | 83.2 ps | 97.7 ps |
+| SLVT share | at most 25% | tile 5.8%, top 2.5% | tile 6.0%, top 1.2% |
+| Static IR drop | 1.0% tile, 2.0% top | 0.193%, 0.677% | 0.183%, 0.853% |
+| Latency, last beat to output | 400 cycles | 303 cycles | 303 cycles |
+| Halt latency | 3 cycles | 3 cycles | 3 cycles |
+| Scan chains | every chain shifts | 10 of 10 | 10 of 10 |
+| Mutants caught, default draw | 85% and 70% | tile 93.3% / 95%, top 90% / 85% | the same draws and survivors |
+| Coverage, top | 90% | 99.2% / 98.2% | 99.2% / 98.2% |
+| Ports and pin order | as release 2.1 | .. | 0 changes at both levels against 2.1's DEFs |
+| Cells, cell area, wire (tile) | none | 33,917, 5,524 um2, 208 mm | 33,976, 5,532 um2, 200 mm |
+| Cells, cell area, wire (top) | none | 28,123, 4,459 um2, 885 mm | 27,207, 3,819 um2, 841 mm |
+| DRC, LVS | stock block's classes only | pass | pass, and extra DRC draws (see below) |
 
 ## Release 2.1
 
