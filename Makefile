@@ -298,7 +298,7 @@ endef
 
 # The releases' final DEF and GDS files against their recorded MD5 sums (signoff/bytes, in md5sum's
 # format with paths under the build folder); a missing file or an unparsed line fails too.
-.PHONY: release-bytes release-bytes-1.0 release-bytes-1.1 release-bytes-2.0 release-bytes-2.1 release-bytes-fault
+.PHONY: release-bytes release-bytes-1.0 release-bytes-1.1 release-bytes-2.0 release-bytes-2.1 release-bytes-3.0 release-bytes-fault
 release-bytes: release-bytes-1.0 release-bytes-1.1 release-bytes-2.0
 # arguments: release, the targets that build it
 define release_bytes
@@ -310,6 +310,7 @@ $(eval $(call release_bytes,1.0,tile top))
 $(eval $(call release_bytes,1.1,eco-layout))
 $(eval $(call release_bytes,2.0,grade))
 $(eval $(call release_bytes,2.1,lp))
+$(eval $(call release_bytes,3.0,compact))
 # the check fails on one changed byte in a copy of release 1.0's tile DEF
 release-bytes-fault: tile
 	rm -rf $(BUILD)/bytes_fault && mkdir -p $(BUILD)/bytes_fault/kiosk_tile

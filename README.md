@@ -31,7 +31,9 @@ and the 2.1 change in `eco/kiosk_2.1.patch`, which release 3.0 builds on unchang
 - `make signoff` from a clean checkout of release 3.0 has not been run yet. In the working build,
   releases 1.0, 1.1, 2.0 and 2.1 were rebuilt after the floorplan script changed and all fourteen
   final DEF and GDS files matched their recorded sums (`make release-bytes release-bytes-2.1`).
-  Release 3.0's DEF and GDS sums are not recorded yet.
+  Release 3.0's DEF and GDS sums are recorded from the signed-off working build
+  (`signoff/bytes/3.0.md5`, `make release-bytes-3.0`); no clean rebuild has been compared with them
+  yet.
 - Release 3.0's core clock skew across the block is 97.7 ps, 2.3 ps inside its 100 ps limit
   (release 2.1: 83.2 ps). A trial that moved the tile's broadcast registers earlier made it
   100.7 ps (`runs/11-compact.rst`).
