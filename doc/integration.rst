@@ -306,8 +306,10 @@ chains are release 2.1's. What changes for chip integration:
 
   Positions run from the south end of the west edge and from the west end of the north and south
   edges. ``VDD`` and ``VSS`` are pins on the M9 straps of the block's mesh, as before.
-- Abstract. The tile's abstract now obstructs M1 to M5 over its whole outline, so the top has no
-  wire inside a tile below M6. The block's own abstract is new (``kiosk_top.lef``).
+- Abstract. The tile's abstract now obstructs M1 to M5 over its whole outline, so the top's wires
+  below M6 reach a tile only at its pins. The block's own abstract is new (``kiosk_top.lef``).
+- Clock latency. The sign-off command reads the block's clock latency at SS as 489.6 ps (release
+  2.1: 525.3 ps); the port budgets count from the mean arrival at the port registers, as before.
 - Power and current. 46.48 mW at TT on the workload (release 2.1: 46.76 mW), 66.4 mA from the 0.7 V
   supply on average over the workload, each tile counted at tile 0's run (2.647 mW). The static drop
   is 0.853% in the top (0.677% in release 2.1) and 0.183% in the tile (0.193%), within 2.0% and

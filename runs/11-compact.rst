@@ -285,8 +285,8 @@ Own checks of release 3.0 in that run (``make own-checks-3.0``, each printing th
 Two extra DRC draws of each 3.0 level, each with its own ``--out``
 (``signoff run signoff/kiosk_LEVEL_compact.toml --only drc --seed N``), on the bytes of the
 release runs: the tile passed with ``--seed 2`` (686 s) and ``--seed 3`` (698 s), and the top with
-``--seed 2`` (6,939 s, beside the release runs). The top's ``--seed 3`` draw was still running
-when this record was written.
+``--seed 2`` (6,939 s, beside the release runs) and ``--seed 3`` (1,953 s with 12 jobs on a quiet
+machine; a first start of it with 3 jobs was stopped after 23 of its 328 windows and run again).
 
 ``make views`` wrote the 3.0 views of both levels into ``build/views/3.0`` and read them back, and
 the manifests of releases 1.0, 1.1, 2.0 and 2.1 were byte-for-byte the same before and after it.

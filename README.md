@@ -57,9 +57,8 @@ and the 2.1 change in `eco/kiosk_2.1.patch`, which release 3.0 builds on unchang
   has +13.2 ps of setup at SS, flat timing of release 2.1 +10.4 ps and the 3.0 top +13.0 ps.
 - The DRC deck judges a sample of windows at each run. Extra draws (`--seed 2` and `--seed 3`)
   passed on the tile four more times and the 1.0 top twice before release 1.0, on the ECO twice,
-  on each 2.0 level twice, on each 2.1 level twice (`runs/10-power.rst`), on the 3.0 tile twice and
-  on the 3.0 top once (`runs/11-compact.rst`), all passed; the 3.0 top's second draw was still
-  running at this commit.
+  on each 2.0 level twice, on each 2.1 level twice (`runs/10-power.rst`), and on each 3.0 level
+  twice (`runs/11-compact.rst`), all passed.
 - The mutant survivors of each draw are listed, with the reason each is not seen, in
   `doc/verification.rst`. Four tile survivors remain argued, without a proof.
 - Three survivors of the 2.1 top's default draw (mutants 4, 12 and 109, new with the patched
@@ -147,7 +146,7 @@ the recording runs 88 and 91 gave the same) beside release 2.1's (runs 78 and 79
 | Ports and pin order | as release 2.1 | .. | 0 changes at both levels against 2.1's DEFs |
 | Cells, cell area, wire (tile) | none | 33,917, 5,524 um2, 208 mm | 33,976, 5,532 um2, 200 mm |
 | Cells, cell area, wire (top) | none | 28,123, 4,459 um2, 885 mm | 27,207, 3,819 um2, 841 mm |
-| DRC, LVS | stock block's classes only | pass | pass, and extra DRC draws (see below) |
+| DRC, LVS | stock block's classes only | pass, and two extra DRC draws of each level | pass, and two extra DRC draws of each level |
 
 ## Release 2.1
 
