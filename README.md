@@ -72,8 +72,8 @@ and the 2.1 change in `eco/kiosk_2.1.patch`, which release 3.0 builds on unchang
   documentation commit `513d8a8`, beside a DRC run, it passed in 1,023 s, and on a clean checkout
   of `4b6ff8e` (with the survivor bench), on a quiet machine, in 971 s. With release 3.0's checks
   and the compact tile in place of 2.1's, it passed on a clean checkout of `6d21726` in 1,270 s,
-  beside the top's release sign-off, a DRC draw and a power run; its time on a quiet machine is
-  not measured yet.
+  beside the top's release sign-off, a DRC draw and a power run, and on a clean checkout of
+  `c6a7bdb` with nothing else running in 935 s (15.6 minutes).
 
 ## Release 3.0
 
