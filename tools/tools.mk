@@ -79,3 +79,8 @@ define output_equivalence
 	  --reset rst=1 --reset-cycles 3 --const scan_en=0 --report report.txt --log eq.log --threads 4 --wall 900 \
 	  > run.log 2>&1; status=$$?; grep -E '^(EQUIVALENT|NOT EQUIVALENT|INCONCLUSIVE)' run.log; exit $$status
 endef
+
+# one run of a bench on the simulator into a log; the exit status is the simulator's, non-zero on a
+# failed assertion or $error
+# arguments: source files, top, parameters of the top (NAME=VALUE), plusargs, log
+sim_bench = $(SIMULATE) sim $(1) --top $(2) $(addprefix -G ,$(3)) --seed 1 --threads 1 $(4) > $(5) 2>&1
