@@ -22,7 +22,8 @@ set outside [at_mean_arrival core_clk]
 
 # commands and broadcast from the top
 # The top's wires to and from the farthest tile take most of the cycle, so the tile keeps 30% of it
-# at its pins, where its pin registers sit.
+# at its pins, where its pin registers sit. From release 2.1 on, bc_valid also drives the enable of the
+# broadcast register's clock gate straight from its pin, and is timed there against the gate's clock pin.
 set command_inputs [get_ports {rst tile_id* bc_valid bc_data* ctl_*}]
 set_input_delay {*}$outside -max 636 $command_inputs
 set_input_delay {*}$outside -min 0 $command_inputs
