@@ -321,10 +321,10 @@ release-bytes-fault: tile
 	  echo "release-bytes-fault: the changed byte was not seen"; exit 1; fi
 	@echo "release-bytes-fault: the changed byte fails the check, as it must"
 
-# make signoff: releases 1.0, 1.1, 2.0 and 2.1 rebuilt and compared with their recorded bytes, then
-# release 3.0 signed off whole. signoff-1.0, -1.1, -2.0 and -2.1 sign off an earlier release again.
+# make signoff: every release rebuilt and compared with its recorded bytes, then release 3.0 signed off
+# whole. signoff-1.0, -1.1, -2.0 and -2.1 sign off an earlier release again.
 .PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-grade
-signoff: release-bytes release-bytes-2.1
+signoff: release-bytes release-bytes-2.1 release-bytes-3.0
 	$(MAKE) --no-print-directory signoff-3.0
 signoff-2.1: release-bytes-2.1 lp-sources
 	$(call signoff_release,2.1,kiosk_tile_1100_lp kiosk_top_1100_lp)
@@ -340,6 +340,7 @@ signoff-grade: signoff-2.0
 
 include check.mk
 include tests/scan.mk
+include tests/shift.mk
 include views.mk
 include eco/eco.mk
 include eco/check.mk

@@ -8,7 +8,7 @@ CHECK_EARLY_JOBS ?= 2
 
 .PHONY: check check-model check-four-state check-bench check-bench-top check-bench-tile
 .PHONY: check-flow check-early check-early-tile check-early-top
-check: check-model check-four-state check-bench check-flow check-early check-grade check-lp check-compact lockstep
+check: check-model check-four-state check-bench check-flow check-early check-grade check-lp check-compact check-shift check-shift-fault lockstep
 
 check-model:
 	@mkdir -p $(CHECK_OUT)
@@ -74,7 +74,7 @@ check-lp: lp-sources
 
 # release 3.0's configurations: locked files and design
 .PHONY: check-compact
-check-compact: lp-sources
+check-compact: cp-sources
 	@mkdir -p $(CHECK_OUT)
 	{ signoff run signoff/kiosk_tile_compact.toml --only lock,design -j 1 --out $(CHECK_OUT)/kiosk_tile_compact \
 	  && signoff run signoff/kiosk_top_compact.toml --only lock,design -j 1 --out $(CHECK_OUT)/kiosk_top_compact; } \

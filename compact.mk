@@ -1,13 +1,35 @@
 # release 3.0: release 2.1 on a compact outline
-# The levels take the 2.1 patched sources and the 2.1 steps. Their floorplans are sized from their own
+# The levels take release 3.0's sources (below) and the 2.1 steps. Their floorplans are sized from their own
 # netlists by the floorplan script, and the tile's abstract covers its routing layers whole.
 CP_TILE := kiosk_tile_compact
 CP_TOP := kiosk_top_compact
 
+# Release 3.0's sources: the 2.1 patched sources with a third patch, applied to a copy of its own, so
+# rtl/, the earlier patches and every earlier release keep their bytes. The patch disables the tile's
+# halt assertion in shift mode and comments both halt assertions; it changes no logic.
+CP_PATCH := eco/kiosk_3.0.patch
+CP_SRC := $(BUILD)/eco30/src
+CP_TILE_RTL = $(addprefix $(CP_SRC)/,$(kiosk_tile_RTL))
+CP_TOP_RTL = $(addprefix $(CP_SRC)/,$(kiosk_top_RTL))
+
+.PHONY: cp-sources
+cp-sources: $(CP_SRC)/patched $(LP_SURVIVOR_BENCH)
+$(BUILD)/eco30/patch.hash: $(ECO_PATCH) $(LP_PATCH) $(CP_PATCH) $(kiosk_top_RTL) tb/kiosk_tb.sv FORCE
+	$(call stamp)
+$(CP_SRC)/patched: $(BUILD)/eco30/patch.hash
+	rm -rf $(CP_SRC)
+	mkdir -p $(CP_SRC)
+	cp -r rtl tb $(CP_SRC)/
+	patch -s -p1 -d $(CP_SRC) < $(ECO_PATCH)
+	patch -s -p1 -d $(CP_SRC) < $(LP_PATCH)
+	patch -s -p1 -d $(CP_SRC) < $(CP_PATCH)
+	touch $@
+$(CP_TOP_RTL): $(CP_SRC)/patched ;
+
 # tile
 kiosk_tile_compact_LEVEL := kiosk_tile
 kiosk_tile_compact_SETTINGS := flow/kiosk_tile.tcl flow/kiosk_tile_1100.tcl flow/kiosk_tile_1100_lp.tcl
-kiosk_tile_compact_RTL = $(LP_TILE_RTL)
+kiosk_tile_compact_RTL = $(CP_TILE_RTL)
 kiosk_tile_compact_SYNTH_ENV = $(call grade_synth_env,kiosk_tile)
 kiosk_tile_compact_ENV = $(grade_env)
 kiosk_tile_compact_FAST_LIB_FILES = $(call grade_libs,FF)
@@ -17,7 +39,7 @@ kiosk_tile_compact_SC_LEFS := $(GRADE_LEFS)
 # top, over the compact tile
 kiosk_top_compact_LEVEL := kiosk_top
 kiosk_top_compact_SETTINGS := flow/kiosk_top.tcl flow/kiosk_top_1100.tcl flow/kiosk_top_1100_lp.tcl
-kiosk_top_compact_RTL = $(LP_TOP_RTL)
+kiosk_top_compact_RTL = $(CP_TOP_RTL)
 kiosk_top_compact_BLACKBOXES := kiosk_tile
 kiosk_top_compact_SYNTH_ENV = $(call grade_synth_env,kiosk_top)
 kiosk_top_compact_ENV = $(grade_env) FINAL_FROM=vt_route
@@ -76,12 +98,19 @@ check-floorplan-compact-fault: $(BUILD)/kiosk_tile_compact/detail_place.odb
 RELEASE_3_0 = FLAT_TILE=$(BUILD)/kiosk_tile_compact FLAT_TOP=$(BUILD)/kiosk_top_compact \
   FLAT_CONSTRAINTS=constraints/kiosk_top_compact FLAT_FLAVOURS="RVT LVT SLVT" FLAT_CHECKS=$(BUILD)/3.0/checks \
   SCAN_OUT=$(BUILD)/3.0/scan SCAN_TILE_NETLIST=$(BUILD)/kiosk_tile_compact/final.v \
-  SCAN_TOP_NETLIST=$(BUILD)/kiosk_top_compact/final.v HALT_OUT=$(BUILD)/3.0/halt HALT_RTL="$(LP_TOP_RTL)"
+  SCAN_TOP_NETLIST=$(BUILD)/kiosk_top_compact/final.v HALT_OUT=$(BUILD)/3.0/halt HALT_RTL="$(CP_TOP_RTL)"
 .PHONY: own-checks-3.0 signoff-3.0
-own-checks-3.0: $(BUILD)/kiosk_tile_compact/final.odb $(BUILD)/kiosk_top_compact/final.odb lp-sources
-	@status=0; for check in $(OWN_CHECKS) check-floorplan-compact; do \
+own-checks-3.0: $(BUILD)/kiosk_tile_compact/final.odb $(BUILD)/kiosk_top_compact/final.odb cp-sources
+	@status=0; for check in $(OWN_CHECKS) check-floorplan-compact check-shift equivalence-3.0; do \
 	  echo "release 3.0: $$check"; $(MAKE) --no-print-directory $$check $(RELEASE_3_0) || status=1; done; exit $$status
-signoff-3.0: compact lp-sources
+# equivalence of the final netlists with release 3.0's sources, the top's AXI clock cut at its buffer
+.PHONY: equivalence-3.0
+equivalence-3.0: LIB_FILES = $(call grade_libs,SS)
+equivalence-3.0: $(BUILD)/kiosk_tile_compact/final.v $(BUILD)/kiosk_top_compact/final.v cp-sources
+	$(call equivalence,kiosk_tile,$(BUILD)/kiosk_tile_compact/final.v,$(CP_TILE_RTL),,$(kiosk_tile_CLOCKS),kiosk_tile_compact)
+	$(call equivalence,kiosk_top,$(BUILD)/kiosk_top_compact/final.v,$(CP_TOP_RTL),$(kiosk_top_BLACKBOXES),clk,kiosk_top_compact,,$(TOP_CLOCK_BUFFER))
+
+signoff-3.0: compact cp-sources
 	$(call signoff_release,3.0,kiosk_tile_compact kiosk_top_compact)
 
 # the 3.0 floorplan picture, drawn as the earlier releases'

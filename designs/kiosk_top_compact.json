@@ -1,23 +1,23 @@
 {
   "top": "kiosk_top",
   "files": [
-    "build/eco21/src/rtl/common/kiosk_pkg.sv",
-    "build/eco21/src/rtl/common/kiosk_code_pkg.sv",
-    "build/eco21/src/rtl/common/kiosk_clock_gate.sv",
-    "build/eco21/src/rtl/tile/kiosk_rotator.sv",
-    "build/eco21/src/rtl/tile/kiosk_posterior_rf.sv",
-    "build/eco21/src/rtl/tile/kiosk_check_rf.sv",
-    "build/eco21/src/rtl/tile/kiosk_datapath.sv",
-    "build/eco21/src/rtl/tile/kiosk_metric.sv",
-    "build/eco21/src/rtl/tile/kiosk_tile_control.sv",
-    "build/eco21/src/rtl/tile/kiosk_tile.sv",
-    "build/eco21/src/rtl/top/kiosk_reset_sync.sv",
-    "build/eco21/src/rtl/top/kiosk_clock_div.sv",
-    "build/eco21/src/rtl/top/kiosk_llr_store.sv",
-    "build/eco21/src/rtl/top/kiosk_control.sv",
-    "build/eco21/src/rtl/top/kiosk_output.sv",
-    "build/eco21/src/rtl/top/kiosk_axil_regs.sv",
-    "build/eco21/src/rtl/top/kiosk_top.sv"
+    "build/eco30/src/rtl/common/kiosk_pkg.sv",
+    "build/eco30/src/rtl/common/kiosk_code_pkg.sv",
+    "build/eco30/src/rtl/common/kiosk_clock_gate.sv",
+    "build/eco30/src/rtl/tile/kiosk_rotator.sv",
+    "build/eco30/src/rtl/tile/kiosk_posterior_rf.sv",
+    "build/eco30/src/rtl/tile/kiosk_check_rf.sv",
+    "build/eco30/src/rtl/tile/kiosk_datapath.sv",
+    "build/eco30/src/rtl/tile/kiosk_metric.sv",
+    "build/eco30/src/rtl/tile/kiosk_tile_control.sv",
+    "build/eco30/src/rtl/tile/kiosk_tile.sv",
+    "build/eco30/src/rtl/top/kiosk_reset_sync.sv",
+    "build/eco30/src/rtl/top/kiosk_clock_div.sv",
+    "build/eco30/src/rtl/top/kiosk_llr_store.sv",
+    "build/eco30/src/rtl/top/kiosk_control.sv",
+    "build/eco30/src/rtl/top/kiosk_output.sv",
+    "build/eco30/src/rtl/top/kiosk_axil_regs.sv",
+    "build/eco30/src/rtl/top/kiosk_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -35,7 +35,7 @@
   "bench": {
     "top": "kiosk_tb",
     "files": [
-      "build/eco21/src/tb/kiosk_tb.sv"
+      "build/eco30/src/tb/kiosk_tb.sv"
     ],
     "inc": [],
     "data": [
