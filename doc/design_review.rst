@@ -333,6 +333,17 @@ names the test or run that covers it.
      - the 2.1 top's tree step read 13.9 ps and the routed top 29.2 ps of port skew at SS
        (release 2.0: 17.9 and 33.4 ps), insertion and skew by ``make clock-insertion``
        (``runs/10-power.rst``)
+   * - H6
+     - The broadcast register's clock gate takes its enable from ``bc_valid`` at the tile's pin, so
+       ``bc_valid`` no longer meets the pin-register rule that row R5 limits to ``clk``,
+       ``scan_en``, ``scan_in`` and ``scan_out``.
+     - minor
+     - The specification's pin-register rule (Units) names ``bc_valid``'s path to the gate's
+       enable from release 2.1 on, and the comment on the command inputs in the 1,100 MHz tile
+       constraints says that it is timed against the gate's clock pin, inside the tile's 30% share.
+     - the sign-off command's timing checks of the 2.1 and 3.0 tiles, whose functional mode times
+       the path from the ``bc_valid`` pin to the gate's enable (runs 80, 81 and the release 3.0
+       runs)
 
 Release 3.0: the compact block
 ------------------------------

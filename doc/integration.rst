@@ -295,14 +295,14 @@ chains are release 2.1's. What changes for chip integration:
   of release 2.1's area. Tiles of 88.128 x 87.480 um, spines of 25.92 um.
 - Pins. The same edges, layers and order at a shorter pitch, centred on each edge as before:
 
-  ===== ===== ===== ================= ======== ============
-  Edge  Pins  Layer Span (um)         Pitch    ``clk`` at
-  ===== ===== ===== ================= ======== ============
-  West  391   M4    21.516 to 395.916 0.960 um 208.716 um
+  ===== ===== ===== ================= ========= ============
+  Edge  Pins  Layer Span (um)         Pitch     ``clk`` at
+  ===== ===== ===== ================= ========= ============
+  West  391   M4    21.516 to 395.916 0.960 um  208.716 um
   North 282   M5    24.780 to 361.980 1.200 um
   South 21    M5    19.740 to 368.220 17.424 um
   East  0
-  ===== ===== ===== ================= ======== ============
+  ===== ===== ===== ================= ========= ============
 
   Positions run from the south end of the west edge and from the west end of the north and south
   edges. ``VDD`` and ``VSS`` are pins on the M9 straps of the block's mesh, as before.

@@ -3,8 +3,12 @@ Kiosk-LDPC interface
 
 This document gives what is seen at the ports and registers of ``kiosk_top`` in release 1.1,
 fully enough to verify the block from. Release 1.0 differs only in two registers of the register
-bank (see Release 1.0), and release 2.0 only in its clock frequencies (see Release 2.0). The decoding rules that decide the output data are in the specification and
-in the reference model.
+bank (see Release 1.0), and release 2.0 only in its clock frequencies (see Release 2.0). Releases
+2.1 and 3.0 behave at the ports and registers as release 2.0. The decoding rules that decide the
+output data are in the specification and in the reference model.
+
+Edges below are ``clk`` edges as seen at the ports. A transfer is taken at an edge when its valid
+and ready are both high at that edge.
 
 Ports
 -----
@@ -81,7 +85,8 @@ fifth beat without ``in_last``          the codeword is discarded, and beats are
 ======================================= =======================================================================
 
 A codeword cut by a core reset leaves fewer than five beats, which end with ``in_last``, so the
-remainder is discarded as a fragment and the next codeword is decoded.
+remainder is discarded as a fragment and the next codeword is decoded. A core reset also ends the
+dropping of beats.
 
 Decoded output
 --------------
@@ -105,9 +110,9 @@ bits.
 Latency
 ~~~~~~~
 
-With ``out_ready`` high, the output beat of a codeword comes at most 400 cycles after the cycle
-that took its last beat, also while the next codeword loads. With ``out_ready`` low the block holds
-the finished word and stops taking new codewords once both buffers are full.
+With ``out_ready`` high from the cycle that took its last beat, the output beat of a codeword comes
+at most 400 cycles after that cycle, also while the next codeword loads. With ``out_ready`` low the
+block holds the finished word and stops taking new codewords once both buffers are full.
 
 Clocks
 ------
@@ -124,17 +129,17 @@ Resets
 ------
 
 Both resets are asynchronous inputs, synchronized inside the block for assertion and release. Each
-must be held low for at least 8 core cycles while ``clk`` runs and ``axi_phase`` toggles. A reset
-takes effect 2 cycles of its own clock after it is sampled low and ends 2 cycles after it is sampled
-high.
+must be held low for at least 8 core cycles while ``clk`` runs and ``axi_phase`` toggles. With S
+and R the edges of its own clock that first sample a reset low and high, the ports of that domain
+take no transfer at edges S + 2 to R + 1, and from edge R + 2 they behave as outside a reset.
 
 ================================= ============================================================================================
 Event                             Outcome
 ================================= ============================================================================================
-``rst_n`` low                     ``in_ready`` and ``out_valid`` are low from 2 core cycles after it is sampled low until 2 cycles after it is sampled high; codewords being loaded or decoded and a pending output are lost; the AXI bank keeps its configuration and counters; STATUS[1] reads 1
-``axi_rst_n`` low                 ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low during the reset; a transfer in progress is lost; CONFIG returns to its reset value and the counters to 0; decoding continues, and a codeword already started keeps the configuration sampled at its start
+``rst_n`` low                     ``in_ready`` and ``out_valid`` are low at edges S + 2 to R + 1; codewords being loaded or decoded and a pending output are lost; the AXI bank keeps its configuration and counters; STATUS[1] reads 1
+``axi_rst_n`` low                 ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low during the reset; a transfer in progress is lost; CONFIG returns to its reset value and the counters to 0; FRAMING_ERROR keeps its value; decoding continues, and a codeword already started keeps the configuration sampled at its start
 both low                          both of the above
-first cycle after a reset         the block takes transfers as usual on the ports of that domain
+edge R + 2 on                     the block takes transfers as usual on the ports of that domain
 ================================= ============================================================================================
 
 Register bank
@@ -144,19 +149,19 @@ The AXI4-Lite slave has 12-bit byte addresses and 32-bit data. Every response is
 that are not listed, unaligned ones included, read 0 and ignore writes. A write changes a
 register only when ``wstrb[0]`` is set, since every field lies in byte 0.
 
-========== ================ ========= ============ ==================================================================
-Offset     Name             Access    Reset        Fields
-========== ================ ========= ============ ==================================================================
-0x000      ID               RO        0x4B4C4450   identification
-0x004      CONFIG           RW        0x00000048   [3:0] BF_ITERATIONS, [6:4] MS_ITERATIONS; other bits read 0
-0x008      STATUS           RO, W1C   0x00000000   [0] FRAMING_ERROR, write 1 to clear; [1] CORE_RESET, read only
-0x00C      COUNTER_CLEAR    WO        0            write 1 to bit 0 to set all four counters to 0; reads 0
-0x010      CODEWORDS        RO        0            outputs delivered (``out_valid`` and ``out_ready``)
-0x014      FAILURES         RO        0            outputs delivered with status bit 0 clear
-0x018      MINSUM           RO        0            outputs delivered with status bits 1 and 0 both set
-0x01C      FRAMING          RO        0            framing errors
-0x020      REVISION         RO        0x00000011   [7:4] major revision, [3:0] minor revision; other bits read 0
-========== ================ ========= ============ ==================================================================
+========== ================ ========= ===================== ==================================================================
+Offset     Name             Access    Reset                 Fields
+========== ================ ========= ===================== ==================================================================
+0x000      ID               RO        0x4B4C4450            identification
+0x004      CONFIG           RW        0x00000048            [3:0] BF_ITERATIONS, [6:4] MS_ITERATIONS; other bits read 0
+0x008      STATUS           RO, W1C   0 after a core reset  [0] FRAMING_ERROR, write 1 to clear; [1] CORE_RESET, read only
+0x00C      COUNTER_CLEAR    WO        0                     write 1 to bit 0 to set all four counters to 0; reads 0
+0x010      CODEWORDS        RO        0                     outputs delivered (``out_valid`` and ``out_ready``)
+0x014      FAILURES         RO        0                     outputs delivered with status bit 0 clear
+0x018      MINSUM           RO        0                     outputs delivered with status bits 1 and 0 both set
+0x01C      FRAMING          RO        0                     framing errors
+0x020      REVISION         RO        0x00000011            [7:4] major revision, [3:0] minor revision; other bits read 0
+========== ================ ========= ===================== ==================================================================
 
 Configuration
 ~~~~~~~~~~~~~
@@ -172,10 +177,12 @@ Status and counters
 FRAMING_ERROR is set by every framing error and stays set until a write of 1 clears it. The flag
 is kept in the core domain, so the clear is a strobe into the core, and a core reset clears it.
 During a core reset the write is held: the bank accepts it, and gives its write response only once
-the core is out of reset and has taken the clear. A framing error in the same cycle as the clear
-leaves the flag set.
+the core is out of reset and has taken the clear. An AXI reset cancels a held clear that the core has
+not yet taken. The clear removes the framing errors of beats taken before the edge that takes its
+write, and an error of a beat taken at that edge or later leaves the flag set.
 
-CORE_RESET reads 1 while the synchronized core reset is asserted.
+CORE_RESET reads 1 while the synchronized core reset is asserted: in reads taken at edges S + 3 to
+R + 2 of a core reset, with S and R as in Resets.
 
 MINSUM counts the codewords for which the min-sum phase found a codeword. A min-sum
 miscorrection, a valid codeword other than the one written, is counted too, because the block
@@ -183,9 +190,11 @@ cannot tell it apart. A codeword on which the min-sum phase ran and failed (stat
 1 and 0) is counted in CODEWORDS and FAILURES but not in MINSUM. With MS_ITERATIONS 0 the min-sum phase does not
 run, so status bit 1 is 0 and MINSUM counts nothing.
 
-The counters are 32 bits wide and wrap. A counter clear wins over an event counted in the same AXI
-cycle. A read returns the count as it stood one to two core cycles before the read was taken,
-and STATUS likewise.
+The counters are 32 bits wide and wrap. An output counts at the edge that delivers it, and a framing
+error, in the counters and in FRAMING_ERROR, one edge after the beat that causes it. A read taken at
+edge T returns STATUS as it stood after edge T − 2 and each counter with the events up to edge
+T − 5. A COUNTER_CLEAR taken at edge W zeroes the events up to edge W − 3, and an AXI reset the
+events before the edge that first samples ``axi_rst_n`` high. Later events are counted.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~
