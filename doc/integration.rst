@@ -289,7 +289,9 @@ Release 3.0 is release 2.1 on a smaller outline. It is a new outline for the chi
 abstract and new pin positions, and not a drop-in for release 2.1. The function (REVISION reads
 0x00000011), the clocks (0.909 ns and 1.818 ns), the port budgets, the limits on insertion delay and
 skew, the layers, the pin edges, every port and the order of the pins along each edge, and the scan
-chains are release 2.1's. What changes for chip integration:
+chains are release 2.1's. Its RTL is release 2.1's with the tile's halt assertion disabled in scan
+shift mode (``eco/kiosk_3.0.patch``, no logic changed), so that a chip-level simulation that enters
+shift mode with the assertions on runs through. What changes for chip integration:
 
 - Outline. 387.936 x 417.420 um (161,932 um2), against 408.240 x 456.300 um (186,280 um2), 86.9%
   of release 2.1's area. Tiles of 88.128 x 87.480 um, spines of 25.92 um.

@@ -13,7 +13,10 @@ The sign-off command builds the bench in Verilator and runs each entry of the de
 Every run has a watchdog, checks every delivered output against the vectors in order, checks that
 no port takes a transfer while its logic is in reset, and reads the registers and counters at its
 end. The RTL assertions (the halt loop in ``kiosk_top`` and the frozen decoding state in
-``kiosk_tile``) are live in every run.
+``kiosk_tile``) are live in every run. Both state functional mode. In release 3.0's sources the
+tile's property is disabled while ``scan_en`` is high, since shift mode opens every clock gate and
+the decoding state of a halted tile then loads; the top's property reads only registers behind no
+clock gate and holds in shift mode as it stands.
 
 ================ =================================================================================
 Run              Contents
@@ -321,11 +324,12 @@ folders of the build, each a copy of the vectors with ``survivors.hex`` replaced
   from 0 and from 1, and random with seed 5). Records 7 and 8 were therefore not reached in
   the simulator, and the claim that they catch the remaining sums rests on the model.
 
-Release 3.0 is built from release 2.1's patched sources, so its configurations draw the same
-mutants. The compact tile's draw (run 88) catches 28 of 30 over all modules and 19 of 20 control
-mutants, with 10, 19 and 97 surviving as in release 2.1. The compact top's, with the survivor
-bench, catches 29 of 30 and 18 of 20 (run 91), with 25, 96 and 106 surviving; at a release, without
-the survivor bench, it counts 27 of 30 and 17 of 20 (run 93).
+Release 3.0's configurations, on release 3.0's sources as on 2.1's, count the same mutants caught
+and the same survivors by number as release 2.1's. The compact tile's draw (runs 88 and 94) catches 28 of 30 over
+all modules and 19 of 20 control mutants, with 10, 19 and 97 surviving as in release 2.1. The
+compact top's, with the survivor bench, catches 29 of 30 and 18 of 20 (run 91), with 25, 96 and 106
+surviving; at a release, without the survivor bench, it counts 27 of 30 and 17 of 20 (runs 93 and
+95).
 
 Survivors 10, 19, 91 and 97 were each written into a copy of the tile's RTL, synthesized, and
 compared with the released RTL by the equivalence check in the form that ``make equivalence-tile``
@@ -398,3 +402,13 @@ the tile's halt register, and checks that no decoding state changes after the th
 seen to fail on a planted fault (a tile clock gate whose test enable is tied low, a flop
 bypassed in the chain, and the top's halt
 register delayed by one more register).
+
+``make check-shift`` (``tests/shift/``) runs the top's RTL in the simulator with its assertions on:
+power-up at 1 GHz with CONFIG at reset and ``out_ready`` high, one codeword, then shift mode (``clk``
+at 100 MHz, ``axi_phase`` toggling every cycle, random ``scan_in``) for 64 cycles, entered before
+any codeword, 50 cycles after the codeword's output (every tile halted), or 100 cycles after its
+last beat while min-sum still runs (the tiles not chosen halted), with 16 and with 12 tiles. All six
+runs pass on release 3.0's sources. ``make check-shift-fault`` runs the four that halt tiles first on
+release 2.1's sources, and requires each to fail on the tile's halt assertion, which it does in
+every halted tile from the first shift cycles. Both run in CI, and ``check-shift`` in release 3.0's
+own checks.

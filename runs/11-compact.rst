@@ -5,7 +5,8 @@ The controller carries four blocks, so the block's area is paid four times. Rele
 2.1 on a smaller outline, with the top's die at most 163,900 um2 (88% of release 2.1's 408.240 x
 456.300 um, 186,280 um2) and every other target as in release 2.1. It is built by ``compact.mk``
 into ``build/kiosk_tile_compact`` and ``build/kiosk_top_compact`` (the top over the compact tile)
-from the 2.1 patched sources, and signed off by ``signoff/kiosk_tile_compact.toml`` and
+from the 2.1 patched sources (release 3.0's own sources, with the shift-mode mend of
+``runs/12-shift.rst``, came later and give the same netlists), and signed off by ``signoff/kiosk_tile_compact.toml`` and
 ``signoff/kiosk_top_compact.toml``. The floorplan figures are derived in the specification's
 section on the release 3.0 outline.
 

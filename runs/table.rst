@@ -103,13 +103,15 @@ No. Level    Run                            Stage         WNS     TNS    Hold  O
 91  top      3.0, sign-off --record         sign-off      \+13.0  0      9.6   ..        0     3819    27207
 92  tile     3.0, release                   sign-off      \+23.2  0      9.4   ..        0     5532    33976
 93  top      3.0, release                   sign-off      \+13.0  0      9.6   ..        0     3819    27207
+94  tile     3.0, clean rebuild, release    sign-off      \+23.2  0      9.4   ..        0     5532    33976
+95  top      3.0, clean rebuild, release    sign-off      \+13.0  0      9.6   ..        0     3819    27207
 === ======== ============================== ============= ======= ====== ===== ========= ===== ======= ======
 
 Synthesis slack is the synthesis tool's layout estimate. Records: runs 1 and 2 in
 ``01-first-synthesis.rst``, runs 3 to 7 in ``02-placement.rst``, runs 8 to 17 in
 ``03-back-end.rst``, runs 18 to 35 in ``05-full-pass.rst``, runs 36 to 46 in ``06-spares-and-closure.rst``, runs 47 and 48 in
-``07-release.rst``, runs 49 to 51 in ``08-eco.rst``, runs 52 to 65 in ``09-grade.rst``, runs 66 to 82 in ``10-power.rst``, runs 83 on in
-``11-compact.rst``. Run 85 stopped at its own spread check (30.0 ps over 24 ps). From run 52
+``07-release.rst``, runs 49 to 51 in ``08-eco.rst``, runs 52 to 65 in ``09-grade.rst``, runs 66 to 82 in ``10-power.rst``, runs 83 to 93 in
+``11-compact.rst``, runs 94 and 95 in ``12-shift.rst``. Run 85 stopped at its own spread check (30.0 ps over 24 ps). From run 52
 the period is the grade's, 0.909 ns. Sign-off hold is the worst over the corners
 (FF); DRC is the router's count, and the sign-off deck's count in rows 11 and 24 on. Run 18 was also
 routed to see its cost (setup +10.9 ps, 34,543 cells) and then replaced by run 19.

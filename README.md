@@ -25,15 +25,10 @@ with ECO spare cells), release 1.1 (a metal-only ECO of the top), release 2.0 (t
 of both levels), release 2.1 (the grade with its power brought back to 49.97 mW at most) and
 release 3.0 (release 2.1 on a die of 161,932 um2, at most 163,900 um2), each signed off by the
 sign-off command with its release bars and with the project's own checks within their limits.
-The release 1.0 RTL was frozen at commit `8c5feab`; the 1.1 change lives in `eco/kiosk_1.1.patch`
-and the 2.1 change in `eco/kiosk_2.1.patch`, which release 3.0 builds on unchanged. Open:
+The release 1.0 RTL was frozen at commit `8c5feab`; the 1.1 change lives in `eco/kiosk_1.1.patch`,
+the 2.1 change in `eco/kiosk_2.1.patch`, and release 3.0's sources add `eco/kiosk_3.0.patch`, which
+disables the tile's halt assertion in scan shift mode and changes no logic. Open:
 
-- `make signoff` from a clean checkout of release 3.0 has not been run yet. In the working build,
-  releases 1.0, 1.1, 2.0 and 2.1 were rebuilt after the floorplan script changed and all fourteen
-  final DEF and GDS files matched their recorded sums (`make release-bytes release-bytes-2.1`).
-  Release 3.0's DEF and GDS sums are recorded from the signed-off working build
-  (`signoff/bytes/3.0.md5`, `make release-bytes-3.0`); no clean rebuild has been compared with them
-  yet.
 - Release 3.0's core clock skew across the block is 97.7 ps, 2.3 ps inside its 100 ps limit
   (release 2.1: 83.2 ps). A trial that moved the tile's broadcast registers earlier made it
   100.7 ps (`runs/11-compact.rst`).
@@ -77,9 +72,12 @@ and the 2.1 change in `eco/kiosk_2.1.patch`, which release 3.0 builds on unchang
 
 ## Release 3.0
 
-Release 3.0 is commit `03c7fea`. It is release 2.1 on a smaller outline: 387.936 x 417.420 um,
+Release 3.0 was signed off first at commit `03c7fea`, and again on its own sources at commit
+`aba1679`, whose sources disable the tile's halt assertion in scan shift mode
+(`eco/kiosk_3.0.patch`, no logic changed); its netlists and layouts are the same bytes at both. It
+is release 2.1 on a smaller outline: 387.936 x 417.420 um,
 161,932 um2, 86.9% of release 2.1's die, against a goal of at most 163,900 um2 (88%), with the same
-function (REVISION reads 0x00000011), RTL, clocks (0.909 ns and 1.818 ns), ports and pin order, at
+function (REVISION reads 0x00000011), logic, clocks (0.909 ns and 1.818 ns), ports and pin order, at
 46.48 mW (`runs/11-compact.rst`). The tile starts at 60% of its core instead of 52% and the
 spines are 25.92 um instead of 34.56 um, sized on the tracks that release 2.1's spines used; the
 tile's abstract now covers M1 to M5. The first outline of the plan met the goal, so the cell area
@@ -96,7 +94,7 @@ recovery lever was not needed. For chip integration (`doc/integration.rst`, Rele
   releases' views keep their bytes.
 
 The levels are built by `compact.mk` into `build/kiosk_tile_compact` and `build/kiosk_top_compact`
-from the 2.1 patched sources, and signed off by `signoff/kiosk_tile_compact.toml` and
+from release 3.0's sources (`build/eco30/src`: `rtl/` with the 1.1, 2.1 and 3.0 patches), and signed off by `signoff/kiosk_tile_compact.toml` and
 `signoff/kiosk_top_compact.toml`. At that commit, in the working build of the recording runs 88
 and 91, `make signoff-3.0 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` ran the sign-off command with its
 release bars on both compact levels, with the project's own checks beside them (runs 92 and 93,
@@ -107,8 +105,19 @@ release bars on both compact levels, with the project's own checks beside them (
 
 The top's goals read `die_area_um2` 161,932.2 (at most 163,900) and `power_mw` 46.482 (at most
 49.97), the tile's `die_area_um2` 7,709.4 (at most 7,709.5), and the frozen check found every port
-and the pin order along each edge unchanged from release 2.1's DEFs. `make signoff` from a clean
-checkout of this commit has not been run yet.
+and the pin order along each edge unchanged from release 2.1's DEFs.
+
+At commit `aba1679`, from a clean checkout with an empty build
+folder and an empty HOME, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=8` rebuilt
+every release, found all eighteen final DEF and GDS files of releases 1.0 to 3.0 equal to their
+recorded sums (release 3.0's from its own sources), and signed release 3.0 off again with its own
+checks, the shift-mode runs and the equivalence of both final netlists with its sources among them
+(runs 94 and 95, `runs/12-shift.rst`), in 6,091 s, exit 0:
+
+    SIGNOFF PASS kiosk_tile_compact: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    SIGNOFF PASS kiosk_top_compact: 32 passed; not applicable: antenna, rebuilt
+
+Every figure equals runs 92 and 93.
 
 ![Placed cells of the 3.0 top by unit, drawn as the release 1.0 picture](doc/layout_3.0.png)
 
@@ -118,8 +127,9 @@ The tile's global-route congestion map (open router on the placed tile, `make me
 its overflow repair: it draws the tiles as full, because their abstract takes M1 to M5, and the
 spines at 50 to 80%.
 
-The figures of release 3.0 (runs 92 and 93, the release runs, with the own checks of the same run;
-the recording runs 88 and 91 gave the same) beside release 2.1's (runs 78 and 79).
+The figures of release 3.0 (runs 94 and 95, the clean rebuild's release runs at commit `aba1679`,
+with the own checks of the same run; the release runs 92 and 93 and the recording runs 88 and 91
+gave the same) beside release 2.1's (runs 78 and 79).
 
 | Target | Limit | 2.1 | 3.0 |
 |---|---|---|---|
@@ -388,25 +398,29 @@ It runs the model's self-checks, the bench and its mutants through the sign-off 
 patched bench of release 1.1, the lock and design checks of the grade's, release 2.1's and release
 3.0's configurations, the lockstep comparison of release 2.0's and 2.1's code (`make lockstep`),
 release 3.0's tile through global placement with its constraint, supply, floorplan and equivalence
-checks, and the early sign-off of both levels. `make tile top` builds both levels, and
+checks, the shift-mode runs with the RTL's assertions on (`make check-shift`, and
+`check-shift-fault`, which must fail on release 2.1's sources), and the early sign-off of both
+levels. `make tile top` builds both levels, and
 a stage is rebuilt only when the content of its inputs changes. `make all` builds both levels
 to GDS, `make eco-layout` builds release 1.1's ECO on the release 1.0 top, `make grade` builds
-both levels of the 1,100 MHz grade (`grade.mk`). `make signoff` rebuilds releases 1.0, 1.1, 2.0 and 2.1
+both levels of the 1,100 MHz grade (`grade.mk`). `make signoff` rebuilds every release
 and compares each one's final DEF and GDS with the MD5 sums recorded in `signoff/bytes`
-(`make release-bytes` and `release-bytes-2.1`; `make release-bytes-fault` shows it failing on one
-changed byte), then builds release 3.0 and runs the sign-off command on its tile and top with the
-project's own checks across the hierarchy (clock insertion, flat timing, SLVT share, scan shift,
-halt latency and the floorplan check of both compact levels). `make signoff-1.0`, `signoff-1.1`,
+(`make release-bytes`, `release-bytes-2.1` and `release-bytes-3.0`; `make release-bytes-fault`
+shows it failing on one changed byte), then runs the sign-off command on release 3.0's tile and top
+with the project's own checks across the hierarchy (clock insertion, flat timing, SLVT share, scan
+shift, halt latency, the floorplan check of both compact levels, the shift-mode runs and the
+equivalence of both final netlists with release 3.0's sources). `make signoff-1.0`, `signoff-1.1`,
 `signoff-2.0` and `signoff-2.1` sign off an earlier release again (`signoff-2.1` with the lockstep
 comparison), with its own checks (`signoff-1.1` reads the tile run that `signoff-1.0` writes;
-`signoff-grade` is `signoff-2.0`). `make equivalence-top`, `equivalence-eco` and `equivalence-grade`
+`signoff-grade` is `signoff-2.0`). `make equivalence-top`, `equivalence-eco`, `equivalence-grade` and `equivalence-3.0`
 check the final netlists against their RTL. `THREADS` (8 by default, as every recorded layout was built) pins the layout's
 threads, so a plain `make all` repeats the recorded bytes; `SIGNOFF_JOBS` gives the sign-off runs
 more jobs, and `SIGNOFF_FLAGS=--release` applies the release bars. `make views` writes the
 hand-off views of release 1.0 into `build/views`, and those of releases 1.1, 2.0, 2.1 and 3.0 into
 `build/views/1.1`, `2.0`, `2.1` and `3.0` (`doc/integration.rst`), and `make layout-picture`,
 `layout-picture-2.0`, `layout-picture-2.1` and `layout-picture-3.0` draw the floorplan pictures
-into `build/`. For release 3.0, `make compact` builds both levels (`compact.mk`), `make
+into `build/`. For release 3.0, `make cp-sources` writes its sources (`build/eco30/src`), `make compact` builds
+both levels (`compact.mk`), `make
 check-floorplan-compact` holds them to their own floorplan settings and
 `check-floorplan-compact-fault` shows the tile failing release 2.1's, `make measure`,
 `study-outlines`, `pin-table`, `wire-over-tiles` and `over-tile-timing` give the floorplan study's
