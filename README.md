@@ -29,6 +29,10 @@ The release 1.0 RTL was frozen at commit `8c5feab`; the 1.1 change lives in `eco
 the 2.1 change in `eco/kiosk_2.1.patch`, and release 3.0's sources add `eco/kiosk_3.0.patch`, which
 disables the tile's halt assertion in scan shift mode and changes no logic. Open:
 
+- The sources of releases 1.0 to 2.1 keep the tile's halt assertion as it was. On release 2.1's, a
+  simulation that enters scan shift mode after a codeword with the assertions on stops on it
+  (`make check-shift-fault`); the earlier releases' sources were not run in shift mode, and their
+  assertion is the same. Only release 3.0's sources carry the mend, which changes no logic.
 - Release 3.0's core clock skew across the block is 97.7 ps, 2.3 ps inside its 100 ps limit
   (release 2.1: 83.2 ps). A trial that moved the tile's broadcast registers earlier made it
   100.7 ps (`runs/11-compact.rst`).
@@ -68,7 +72,8 @@ disables the tile's halt assertion in scan shift mode and changes no logic. Open
   of `4b6ff8e` (with the survivor bench), on a quiet machine, in 971 s. With release 3.0's checks
   and the compact tile in place of 2.1's, it passed on a clean checkout of `6d21726` in 1,270 s,
   beside the top's release sign-off, a DRC draw and a power run, and on a clean checkout of
-  `c6a7bdb` with nothing else running in 935 s (15.6 minutes).
+  `c6a7bdb` with nothing else running in 935 s (15.6 minutes). With the shift-mode runs, on a clean
+  checkout of `b9314bb` with an empty HOME and nothing else running, it passed in 744 s.
 
 ## Release 3.0
 
