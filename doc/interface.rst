@@ -7,8 +7,9 @@ bank (see Release 1.0), and release 2.0 only in its clock frequencies (see Relea
 2.1 and 3.0 behave at the ports and registers as release 2.0. The decoding rules that decide the
 output data are in the specification and in the reference model.
 
-Edges below are ``clk`` edges as seen at the ports. A transfer is taken at an edge when its valid
-and ready are both high at that edge.
+Edges below are ``clk`` edges as seen at the ports, except the edges S and R of an AXI reset and
+those counted from them (see Resets). A transfer is taken at an edge when its valid and ready are
+both high at that edge.
 
 Ports
 -----
@@ -132,6 +133,7 @@ Both resets are asynchronous inputs, synchronized inside the block for assertion
 must be held low for at least 8 core cycles while ``clk`` runs and ``axi_phase`` toggles. With S
 and R the edges of its own clock that first sample a reset low and high, the ports of that domain
 take no transfer at edges S + 2 to R + 1, and from edge R + 2 they behave as outside a reset.
+For the AXI reset these are edges of the AXI clock, so S + 2 is the fourth ``clk`` edge after S.
 
 ================================= ============================================================================================
 Event                             Outcome
@@ -178,8 +180,10 @@ FRAMING_ERROR is set by every framing error and stays set until a write of 1 cle
 is kept in the core domain, so the clear is a strobe into the core, and a core reset clears it.
 During a core reset the write is held: the bank accepts it, and gives its write response only once
 the core is out of reset and has taken the clear. An AXI reset cancels a held clear that the core has
-not yet taken. The clear removes the framing errors of beats taken before the edge that takes its
-write, and an error of a beat taken at that edge or later leaves the flag set.
+not yet taken. The clear acts one edge after the edge that takes its write, or, when it is held,
+at the edge at which the core takes it. The clear removes the framing errors of beats taken before
+the edge that takes its write, and an error of a beat taken at that edge or later leaves the flag
+set.
 
 CORE_RESET reads 1 while the synchronized core reset is asserted: in reads taken at edges S + 3 to
 R + 2 of a core reset, with S and R as in Resets.
