@@ -73,7 +73,8 @@ disables the tile's halt assertion in scan shift mode and changes no logic. Open
   and the compact tile in place of 2.1's, it passed on a clean checkout of `6d21726` in 1,270 s,
   beside the top's release sign-off, a DRC draw and a power run, and on a clean checkout of
   `c6a7bdb` with nothing else running in 935 s (15.6 minutes). With the shift-mode runs, on a clean
-  checkout of `b9314bb` with an empty HOME and nothing else running, it passed in 744 s.
+  checkout of `b9314bb` with an empty HOME and nothing else running, it passed in 744 s, and on a
+  clean checkout of `f8e88ae` (interface document changes only) in 734 s.
 
 ## Release 3.0
 
