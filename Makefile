@@ -352,3 +352,4 @@ include flow/study/measure.mk
 include flow/study/over_tiles.mk
 include tests/lockstep/lockstep.mk
 include tests/power/power.mk
+include tests/load/load.mk

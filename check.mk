@@ -8,7 +8,7 @@ CHECK_EARLY_JOBS ?= 2
 
 .PHONY: check check-model check-four-state check-bench check-bench-top check-bench-tile
 .PHONY: check-flow check-early check-early-tile check-early-top
-check: check-model check-four-state check-bench check-flow check-early check-grade check-lp check-compact check-shift check-shift-fault lockstep
+check: check-model check-four-state check-bench check-flow check-early check-grade check-lp check-compact check-shift check-shift-fault check-load check-load-fault lockstep
 
 check-model:
 	@mkdir -p $(CHECK_OUT)
