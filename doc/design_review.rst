@@ -24,7 +24,9 @@ First review
      - serious
      - The store takes four beats of the next codeword at any time and holds the fifth until the
        codeword in the tiles has entered selection. The bound is stated with ``out_ready`` high.
-     - bench run ``workload`` (``FIGURE max_latency_cycles``, limit 400)
+     - bench run ``workload`` (``FIGURE max_latency_cycles``, held to 400 by the sign-off
+       command's goals check in a whole run); ``make check-load``, which checks each codeword's
+       latency and the hold of each fifth beat at the ports, in CI
    * - R2
      - A tile converges after the group 1 write of a min-sum layer and keeps writing groups 2 to 4
        during the halt window, leaving a non-zero syndrome.

@@ -412,3 +412,24 @@ runs pass on release 3.0's sources. ``make check-shift-fault`` runs the four tha
 release 2.1's sources, and requires each to fail on the tile's halt assertion, which it does in
 every halted tile from the first shift cycles. Both run in CI, and ``check-shift`` in release 3.0's
 own checks.
+
+``make check-load`` (``tests/load/``) runs the top's RTL in the simulator on ``worst.hex``, its
+twenty codewords offered back to back with ``out_ready`` high as in run ``workload``, and checks at
+the ports that every codeword leaves within 400 cycles of the edge that took its last beat, that
+the fifth beat of a codeword is taken at most 23 cycles before the codeword ahead of it leaves (the
+halt, the re-broadcast, metric and comparison, and the read-out in the specification's budget), and
+every output's tag, data and status against its record. On the sources it measures a largest
+latency of 303 cycles and a largest lead of 23 cycles over 19 fifth beats taken ahead.
+``make check-load-fault`` requires two bad inputs to fail it: a copy of the sources whose store
+takes the fifth beat while the codeword ahead has not entered selection (the assignment of 0 to the
+next ready in the store's branch that holds that beat made 1), which fails the hold check with a
+lead of 278 cycles and the latency check with 558 cycles, and a copy of ``worst.hex`` whose first
+record expects another status, which fails the output check. Both run in CI.
+
+Run ``workload`` prints its largest latency as ``FIGURE max_latency_cycles``, which the sign-off
+command's goals check holds to 400 in a whole run. The bench's own check of each codeword's latency
+never fails: it is skipped once ``out_ready`` has been seen low, and the bench sees it low at the
+first edge at which it judges the core, during the first reset. The bench is locked, so the weakness
+stays; CI runs the bench without the goals check, so there the latency bound is held by
+``check-load`` alone. With the store fault above, every run of the bench passes, and run
+``workload`` prints 558 cycles (in the simulator of ``make check``).

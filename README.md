@@ -58,6 +58,10 @@ disables the tile's halt assertion in scan shift mode and changes no logic. Open
   passed on the tile four more times and the 1.0 top twice before release 1.0, on the ECO twice,
   on each 2.0 level twice, on each 2.1 level twice (`runs/10-power.rst`), and on each 3.0 level
   twice (`runs/11-compact.rst`), all passed.
+- The locked bench's check of each codeword's latency never fails, since it is skipped once
+  `out_ready` has been seen low, which the bench sees during its first reset. Its workload figure is
+  held to 400 cycles by the sign-off command's goals check in a whole run only; in CI the bound is
+  held by `make check-load` (`doc/verification.rst`).
 - The mutant survivors of each draw are listed, with the reason each is not seen, in
   `doc/verification.rst`. Four tile survivors remain argued, without a proof.
 - Three survivors of the 2.1 top's default draw (mutants 4, 12 and 109, new with the patched
@@ -405,8 +409,9 @@ patched bench of release 1.1, the lock and design checks of the grade's, release
 3.0's configurations, the lockstep comparison of release 2.0's and 2.1's code (`make lockstep`),
 release 3.0's tile through global placement with its constraint, supply, floorplan and equivalence
 checks, the shift-mode runs with the RTL's assertions on (`make check-shift`, and
-`check-shift-fault`, which must fail on release 2.1's sources), and the early sign-off of both
-levels. `make tile top` builds both levels, and
+`check-shift-fault`, which must fail on release 2.1's sources), the load hold and latency run at
+the top's ports (`make check-load`, and `check-load-fault`, which must fail on a store that takes
+the fifth beat early and on a changed record), and the early sign-off of both levels. `make tile top` builds both levels, and
 a stage is rebuilt only when the content of its inputs changes. `make all` builds both levels
 to GDS, `make eco-layout` builds release 1.1's ECO on the release 1.0 top, `make grade` builds
 both levels of the 1,100 MHz grade (`grade.mk`). `make signoff` rebuilds every release
