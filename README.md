@@ -78,7 +78,8 @@ disables the tile's halt assertion in scan shift mode and changes no logic. Open
   beside the top's release sign-off, a DRC draw and a power run, and on a clean checkout of
   `c6a7bdb` with nothing else running in 935 s (15.6 minutes). With the shift-mode runs, on a clean
   checkout of `b9314bb` with an empty HOME and nothing else running, it passed in 744 s, and on a
-  clean checkout of `f8e88ae` (interface document changes only) in 734 s.
+  clean checkout of `f8e88ae` (interface document changes only) in 734 s. With the load bench, on
+  a clean checkout of `b1aa371` with an empty HOME, it passed in 753 s.
 
 ## Release 3.0
 
